@@ -264,7 +264,8 @@ pass is the user's coefficient array, coefficient ``k`` at position ``k``.
 
 Tap ``n`` lies inside the window of user ``u``, with start ``w_s`` and length
 ``w_l``, when ``d < w_l``, where ``d = n - w_s`` if that is not negative and
-``d = n - w_s + N`` otherwise.
+``d = n - w_s + N`` otherwise. A tap whose ``d`` is still negative, which
+happens only with a start of ``N`` or more, lies outside the window.
 
 Power and threshold
 ~~~~~~~~~~~~~~~~~~~
@@ -286,8 +287,8 @@ computed with the occasion's own length, users, windows and factor ``F``
 
 The division by 256 takes the 4.4 factor's 16 and the 16 antennas of the
 occasion, so that ``THR`` compares with one antenna's tap power. ``THR`` is 0
-for the first occasion after a ``clk`` domain reset, and stays at its last
-value when an occasion is cut short by a reset.
+for the first occasion after a ``clk`` domain reset. An occasion cut short by
+that reset computes no threshold.
 
 Output
 ~~~~~~
