@@ -34,14 +34,14 @@ module srsce_digit_reverse
   endfunction
 
   function automatic logic [9:0] plan_last(input plan_t entry);
-    logic [9:0] length;
-    length = 10'd1;
+    logic [9:0] product;
+    product = 10'd1;
     for (int pass = 0; pass < PASSES_MAX; pass++) begin
       if (entry[pass] != 3'd0) begin
-        length = 10'(length * 10'(entry[pass]));
+        product = 10'(product * 10'(entry[pass]));
       end
     end
-    return length - 10'd1;
+    return product - 10'd1;
   endfunction
 
   localparam steps_t STEP_TABLE [LENGTHS] = '{

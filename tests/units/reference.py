@@ -72,7 +72,7 @@ def inside(n, start, width, length):
     d = n - start
     if d < 0:
         d += length
-    return d < width
+    return 0 <= d < width
 
 
 def threshold(power, length, plan, users, factor, windows):

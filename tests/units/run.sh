@@ -23,22 +23,40 @@ else
   python3 tests/units/vectors.py "$vectors" || exit 1
 fi
 
+models="tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v"
 status=0
-for unit in cmul butterfly digit_reverse; do
+for unit in cmul butterfly digit_reverse power power_overlap; do
   log="$work/$unit.log"
-  if ! verilator --binary --timing -Wno-fatal --assert -Irtl rtl/srsce_pkg.sv "rtl/srsce_$unit.sv" \
+  case $unit in
+    power)
+      sources="$models rtl/srsce_digit_reverse.sv rtl/srsce_sram.sv rtl/srsce_clock_gate.sv rtl/srsce_power.sv"
+      options="" ;;
+    power_overlap)
+      # accumulation while busy must trip the unit's assertion
+      [ "$mode" = broken ] || continue
+      unit=power
+      log="$work/power_overlap.log"
+      options="+overlap" ;;
+    digit_reverse)
+      sources="rtl/srsce_digit_reverse.sv"
+      options="" ;;
+    *)
+      sources="rtl/srsce_$unit.sv"
+      options="" ;;
+  esac
+  if ! verilator --binary --timing -Wno-fatal --assert -Irtl rtl/srsce_pkg.sv $sources \
       "tests/units/srsce_${unit}_tb.sv" --top-module "srsce_${unit}_tb" -Mdir "$work/obj_$unit" -j 2 \
       >"$log" 2>&1; then
     echo "FAIL: srsce_$unit bench does not build, see $log"
     status=1
     continue
   fi
-  if timeout 120 "$work/obj_$unit/Vsrsce_${unit}_tb" "+vectors=$vectors" >>"$log" 2>&1; then
+  if timeout 120 "$work/obj_$unit/Vsrsce_${unit}_tb" "+vectors=$vectors" $options >>"$log" 2>&1; then
     result=pass
   else
     result=fail
   fi
-  grep "passed," "$log" || echo "srsce_$unit: no result line"
+  grep "passed,\|Assertion failed" "$log" || echo "srsce_$unit: no result line"
   if [ "$mode" = broken ]; then
     if [ "$result" = pass ]; then
       echo "FAIL: srsce_$unit bench passed a corrupted expected value"

@@ -76,6 +76,58 @@ def flip_last_digit(line):
     return " ".join(fields)
 
 
+def lane_power(rng, large):
+    if large:
+        return rng.choice([(1 << 31), (1 << 31) - 1, (1 << 32) - 1, rng.randint(1 << 30, (1 << 32) - 1)])
+    return rng.choice([0, rng.randint(0, 1 << 16), rng.randint(0, 1 << 31)])
+
+
+def power_vectors(rng):
+    cases = [
+        (12, 1, 0x10, "random", False),
+        (60, 3, 0x10, "random", False),
+        (240, 12, 0xff, "random", False),
+        (768, 4, 0x18, "random", False),
+        (768, 12, 0xff, "large", True),
+        (48, 2, 0x10, "cover", False),
+        (36, 2, 0x00, "random", False),
+        (24, 3, 0x31, "outside", False),
+    ]
+    out = []
+    for length, users, factor, kind, large in cases:
+        plan = reference.PLANS[length]
+        field = 0
+        for index, radix in enumerate(plan):
+            field |= radix << (3 * index)
+        windows = []
+        for u in range(12):
+            if kind == "cover":
+                windows.append((u * length // users, length // users + 1))
+            elif kind == "outside":
+                windows.append((rng.randint(length, 1023), rng.randint(0, 1023)))
+            elif kind == "large":
+                windows.append((rng.randrange(length), 1))
+            else:
+                windows.append((rng.randrange(length) if rng.random() < 0.9 else rng.randint(length, 1023),
+                                rng.randint(0, length // 8)))
+        groups = [[[lane_power(rng, large) for _ in range(4)] for _ in range(length)] for _ in range(4)]
+        memory = [0] * length
+        for group in range(4):
+            for i in range(length):
+                total = reference.sat32(sum(groups[group][i]))
+                memory[i] = total if group == 0 else reference.sat32(memory[i] + total)
+        expected = reference.threshold(memory, length, plan, users, factor, windows)
+        out.append("%03x %x %05x %x %02x" % (length, len(plan), field, users, factor))
+        out.append(" ".join("%03x %03x" % window for window in windows))
+        for group in range(4):
+            for i in range(length):
+                out.append(" ".join("%08x" % value for value in groups[group][i]))
+        for i in range(length):
+            out.append("%08x" % memory[i])
+        out.append("%08x" % expected)
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("directory")
@@ -89,6 +141,7 @@ def main():
         "cmul.txt": cmul_vectors(rng, arguments.count),
         "butterfly.txt": butterfly_vectors(rng, arguments.count),
         "digit_reverse.txt": digit_reverse_vectors(),
+        "power.txt": power_vectors(rng),
     }
     for name, lines in tables.items():
         if arguments.broken:
