@@ -91,4 +91,86 @@ package srsce_pkg;
     return plan;
   endfunction
 
+  // per-pass block count M and word span L/4 of a plan, pass s + 1 in field s
+  typedef logic [PASSES_MAX-1:0][9:0] pass_values_t;
+
+  function automatic pass_values_t plan_blocks(input plan_t plan);
+    pass_values_t blocks;
+    logic [9:0]   product;
+    product = 10'd1;
+    for (int pass = PASSES_MAX - 1; pass >= 0; pass--) begin
+      blocks[pass] = product;
+      if (plan[pass] != 3'd0) begin
+        product = 10'(product * 10'(plan[pass]));
+      end
+    end
+    return blocks;
+  endfunction
+
+  function automatic pass_values_t plan_spans(input plan_t plan);
+    pass_values_t spans;
+    logic [9:0]   product;
+    product = 10'd1;
+    for (int pass = 0; pass < PASSES_MAX; pass++) begin
+      spans[pass] = product >> 2;
+      if (plan[pass] != 3'd0) begin
+        product = 10'(product * 10'(plan[pass]));
+      end
+    end
+    return spans;
+  endfunction
+
+  function automatic logic [2:0] plan_passes(input plan_t plan);
+    logic [2:0] passes;
+    passes = '0;
+    for (int pass = 0; pass < PASSES_MAX; pass++) begin
+      if (plan[pass] != 3'd0) begin
+        passes = 3'(pass + 1);
+      end
+    end
+    return passes;
+  endfunction
+
+  // sequencer to lane broadcast, one word a cycle
+  typedef struct packed {
+    logic       work_enable;
+    logic       work_write;
+    logic [3:0] work_lanes;
+    logic [7:0] work_address;
+    logic       tap_enable;
+    logic       tap_write;
+    logic [7:0] tap_address;
+    logic [3:0] capture_lanes;
+    logic [1:0] entry;
+    logic       conjugate;
+    logic       masked;
+    logic       in_window;
+    logic       buffer_write;
+    logic       buffer_bank;
+    logic [2:0] buffer_row;
+    logic [1:0] buffer_column;
+    logic       select_bank;
+    logic [1:0] select_column;
+    logic [2:0] radix;
+    logic [2:0] index;
+    logic       inverse;
+    logic       gather_write;
+    logic [1:0] gather_entry;
+  } lane_control_t;
+
+  // coefficient entry and its twiddle selection
+  typedef struct packed {
+    logic [1:0] entry;
+    logic [1:0] quadrant;
+    logic       unit;
+    logic       inverse;
+  } coef_select_t;
+
+  typedef struct packed {
+    logic [31:0] value;
+    logic [1:0]  quadrant;
+    logic        unit;
+    logic        inverse;
+  } coef_broadcast_t;
+
 endpackage
