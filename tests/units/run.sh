@@ -25,7 +25,7 @@ fi
 
 models="tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_R.v"
 status=0
-for unit in cmul butterfly digit_reverse power power_overlap; do
+for unit in cmul butterfly digit_reverse power power_overlap csr; do
   log="$work/$unit.log"
   case $unit in
     power)
@@ -39,6 +39,11 @@ for unit in cmul butterfly digit_reverse power power_overlap; do
       options="+overlap" ;;
     digit_reverse)
       sources="rtl/srsce_digit_reverse.sv"
+      options="" ;;
+    csr)
+      # directed bench, no vectors to corrupt
+      [ "$mode" = broken ] && continue
+      sources="rtl/srsce_csr.sv"
       options="" ;;
     *)
       sources="rtl/srsce_$unit.sv"
