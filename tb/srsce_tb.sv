@@ -187,7 +187,6 @@ module srsce_tb;
 
   // stimulus and expected data
   string case_root = "tests/cases";
-  logic [35:0] case_word [4];
   logic [35:0] config_word [CONFIG_WORDS];
   logic [131:0] coef_word [COEF_WORDS];
   logic [143:0] in_beat [IN_BEATS_MAX];
@@ -199,36 +198,24 @@ module srsce_tb;
   int user_beats = 1;
   int group_beats = 1;
 
-  function automatic void require_file(input string path);
+  function automatic bit require_file(input string path);
     int descriptor;
     descriptor = $fopen(path, "r");
     if (descriptor == 0) begin
       stop($sformatf("missing file %s", path));
+      return 1'b0;
     end
     $fclose(descriptor);
-  endfunction
-
-  function automatic int case_occasions(input string name);
-    string path;
-    path = $sformatf("%s/%s/case.hex", case_root, name);
-    require_file(path);
-    for (int index = 0; index < 4; index++) begin
-      case_word[index] = 36'h8_0000_0000;
-    end
-    $readmemh(path, case_word);
-    if (case_word[0][35] || case_word[0] == 0) begin
-      stop($sformatf("no occasion count in %s", path));
-    end
-    return int'(case_word[0]);
+    return 1'b1;
   endfunction
 
   function automatic void load_occasion(input string name, input int occasion);
     string base;
     base = $sformatf("%s/%s/occ%0d_", case_root, name, occasion);
-    require_file({base, "config.hex"});
-    require_file({base, "coef.hex"});
-    require_file({base, "input.hex"});
-    require_file({base, "expect.hex"});
+    if (!require_file({base, "config.hex"}) || !require_file({base, "coef.hex"}) || !require_file({base, "input.hex"})
+        || !require_file({base, "expect.hex"})) begin
+      return;
+    end
 
     for (int index = 0; index < CONFIG_WORDS; index++) begin
       config_word[index] = 36'h8_0000_0000;
@@ -237,6 +224,7 @@ module srsce_tb;
     for (int index = 0; index < CONFIG_WORDS; index++) begin
       if (config_word[index][35]) begin
         stop($sformatf("%sconfig.hex has no line %0d", base, index));
+        return;
       end
     end
     length = int'(config_word[0]);
@@ -247,6 +235,7 @@ module srsce_tb;
     group_beats = users * length / 2;
     if (in_beats != GROUPS * length || out_beats != GROUPS * users * length / 2 || in_beats > IN_BEATS_MAX || out_beats > OUT_BEATS_MAX) begin
       stop($sformatf("%sconfig.hex: N %0d U %0d with %0d input and %0d output beats", base, length, users, in_beats, out_beats));
+      return;
     end
 
     for (int index = 0; index < COEF_WORDS; index++) begin
@@ -255,6 +244,7 @@ module srsce_tb;
     $readmemh({base, "coef.hex"}, coef_word);
     if (coef_word[COEF_WORDS-1][131]) begin
       stop($sformatf("%scoef.hex is short", base));
+      return;
     end
 
     for (int index = 0; index < IN_BEATS_MAX; index++) begin
@@ -263,6 +253,7 @@ module srsce_tb;
     $readmemh({base, "input.hex"}, in_beat);
     if (in_beat[in_beats-1][143] || (in_beats < IN_BEATS_MAX && !in_beat[in_beats][143])) begin
       stop($sformatf("%sinput.hex does not hold %0d beats", base, in_beats));
+      return;
     end
 
     for (int index = 0; index < OUT_BEATS_MAX; index++) begin
@@ -271,6 +262,7 @@ module srsce_tb;
     $readmemh({base, "expect.hex"}, out_expect);
     if (out_expect[out_beats-1][287] || (out_beats < OUT_BEATS_MAX && !out_expect[out_beats][287])) begin
       stop($sformatf("%sexpect.hex does not hold %0d beats", base, out_beats));
+      return;
     end
 
     $display("case %s occasion %0d: N %0d, U %0d, threshold %0d then %0d, coefficients %0s", name, occasion,
@@ -852,12 +844,14 @@ module srsce_tb;
       descriptor = $fopen(path, "r");
       if (descriptor == 0) begin
         abort($sformatf("missing file %s", path));
+        return 0;
       end
       $fclose(descriptor);
       count[0] = 36'h8_0000_0000;
       $readmemh(path, count);
       if (count[0][35] || count[0] == 0) begin
         abort($sformatf("no occasion count in %s", path));
+        return 0;
       end
       return int'(count[0]);
     endfunction
