@@ -1208,6 +1208,14 @@ module srsce_tb;
       read_step(coef_entry_address(250, 2), 32'h5555_5555, "coefficient entry 2 rewritten");
       read_step(coef_entry_address(250, 3), 32'h4444_4444, "coefficient entry 3 after writes to its neighbours");
 
+      // addresses that are not multiples of 4
+      write_step(coef_entry_address(250, 0) + 2, 32'h6666_6666, 4'hf, SLVERR, "unaligned coefficient write");
+      read_error(coef_entry_address(250, 0) + 2, "unaligned coefficient read");
+      read_step(coef_entry_address(250, 0), 32'h1111_1111, "coefficient entry 0 after an unaligned write");
+      write_step(ADDR_CTRL + 2, 32'h0001_0001, 4'hf, SLVERR, "unaligned register write");
+      read_error(ADDR_CTRL + 2, "unaligned register read");
+      read_step(ADDR_CTRL, 0, "CTRL after an unaligned write");
+
       // coefficient memory refused while enabled, and no start beat taken while disabled
       load("small48", 0);
       program_occasion(1'b1, 1'b0);
@@ -1276,6 +1284,8 @@ module srsce_tb;
       read_step(ADDR_STATUS, STATUS_START_ERROR, "STATUS after a start flag inside the occasion");
       write_ok(ADDR_STATUS, 0);
       read_step(ADDR_STATUS, STATUS_START_ERROR, "STATUS after a write of zero");
+      write_step(ADDR_STATUS, STATUS_START_ERROR, 4'b1101, OKAY, "STATUS clear outside its byte");
+      read_step(ADDR_STATUS, STATUS_START_ERROR, "STATUS after a clear outside its byte");
 
       end_occasion(STATUS_START_ERROR | STATUS_LAST_ERROR, "occasion with tag errors");
       write_ok(ADDR_STATUS, STATUS_LAST_ERROR);
