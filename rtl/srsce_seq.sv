@@ -116,6 +116,7 @@ module srsce_seq
   pass_values_t group_spans;
   logic [9:0]   quarter;
   logic [10:0]  drain_end;
+  logic [10:0]  three_quarters;
   logic [1:0]   group_index;
 
   always_ff @(posedge sequencer_clock) begin
@@ -137,6 +138,7 @@ module srsce_seq
     group_spans <= plan_spans(group_plan);
     quarter <= {2'b00, group_length[9:2]};
     drain_end <= {1'b0, group_length} + 11'd34;
+    three_quarters <= {1'b0, group_length} - {3'd0, group_length[9:2]};
   end
 
   // pass sequence; the next load waits for the last output of a radix-5 pass, whatever the last radix
@@ -357,7 +359,7 @@ module srsce_seq
     ahead_two.exponent <= read_exponent;
     ahead_two.quadrant_one <= $signed({1'b0, read_exponent}) - $signed({1'b0, quarter});
     ahead_two.quadrant_two <= $signed({1'b0, read_exponent}) - $signed({quarter, 1'b0});
-    ahead_two.quadrant_three <= $signed({1'b0, read_exponent}) - $signed({1'b0, quarter}) - $signed({quarter, 1'b0});
+    ahead_two.quadrant_three <= $signed({1'b0, read_exponent}) - $signed(three_quarters);
     ahead_two.coef_read <= !pass_first | pass_inverse;
   end
 
@@ -391,6 +393,9 @@ module srsce_seq
       ahead_one.unit <= 1'b0;
     end
     ahead_one.distance <= $signed({1'b0, ahead_two.reversed}) - $signed({1'b0, user_start});
+    if (reset) begin
+      ahead_one.valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge sequencer_clock) begin
@@ -404,7 +409,6 @@ module srsce_seq
       element[stage] <= element[stage - 1];
     end
     if (reset) begin
-      ahead_one.valid <= 1'b0;
       for (int stage = 0; stage < 8; stage++) begin
         element[stage].valid <= 1'b0;
       end
