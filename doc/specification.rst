@@ -379,16 +379,16 @@ Every cycle here is a cycle in which the run enable is set.
      - cycles
    * - ``K_in``
      - last input beat accepted to first read of inverse DFT pass 1
-     - (set by the RTL)
+     - 3
    * - ``D_1``
      - overhead after pass 1
-     - (set by the RTL)
+     - 17
    * - ``D_r``
      - overhead after a later pass of radix ``r``
-     - (set by the RTL)
+     - ``4r + 10`` (18, 22, 26, 30)
    * - ``E_r``
      - first read of a DFT's last pass, of radix ``r``, to its first output beat
-     - (set by the RTL)
+     - ``4r + 13`` (21, 25, 29, 33)
 
 The latency from the last input beat of a group to its first output beat, with
 ``m_axis_tready`` held high, is
@@ -397,3 +397,349 @@ The latency from the last input beat of a group to its first output beat, with
 
 with ``D_1`` for pass 1 and ``D_(r_s)`` for pass ``s > 1``. It does not depend
 on input gaps, host traffic or the threshold calculation.
+
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - ``u_csr``
+     - ``srsce_csr``
+     - ``csr_clk``
+     - AXI4-Lite slave, configuration and status registers
+   * - ``u_occasion``
+     - ``srsce_occasion``
+     - ``clk``
+     - occasion copy of the configuration, ``IDLE``
+   * - ``u_axis_in``
+     - ``srsce_axis_in``
+     - ``clk``
+     - input registers, 4-beat FIFO, ``s_axis_tready``, tag checks
+   * - ``u_seq``
+     - ``srsce_seq``
+     - sequencer branch
+     - pass schedule, read and output walks, lane broadcast, COEF reads
+   * - ``lanes[i].u_lane``
+     - ``srsce_lane``
+     - lane branch
+     - banks W (``u_work``) and T (``u_tap``), complex multiplier, butterfly
+       input buffer, butterfly, word gathering
+   * - ``u_coef_port``, ``u_coef``
+     - ``srsce_coef_port``, ``srsce_sram``
+     - COEF branch
+     - COEF port, host read-modify-write, read register and entry selection
+   * - ``u_power_unit``, ``u_power``
+     - ``srsce_power``, ``srsce_sram``
+     - POWER branch
+     - power sums, POWER read-modify-write, threshold calculation
+   * - ``u_axis_out``
+     - ``srsce_axis_out``
+     - ``clk``
+     - output packer, 4-beat FIFO, ``m_axis`` outputs
+
+Each lane, the sequencer, COEF and POWER have a clock gate (``srsce_clock_gate``)
+and a copy of the run register (``srsce_run``) beside it. The input and output
+FIFOs run on ``clk`` and take the run value of lane 0 and lane 3, which stand
+next to them.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The sequencer issues one element a cycle. An element is one sample position of
+a pass: in pass 1 the position ``i``, read from word ``rev(i)/4``, and in a
+later pass the entry ``j`` of word ``k`` of a block of four butterflies
+``j0`` to ``j0+3``. Every word of a later pass is read once, in the cycle of its
+first element, and its four entries are taken in the four following cycles. The
+table gives the register that holds element ``e`` in each cycle, counted from
+the cycle ``s`` in which the sequencer's broadcast register holds the element's
+read.
+
+.. list-table:: Element pipeline
+   :header-rows: 1
+
+   * - cycle
+     - register
+     - content
+   * - ``s``
+     - sequencer broadcast, COEF address
+     - bank read command, COEF word of the factor
+   * - ``s+1``
+     - lane broadcast register
+     - bank enable, write and address pins
+   * - ``s+2``
+     - COEF read register
+     - COEF word
+   * - ``s+3``
+     - lane read register, lane coefficient register
+     - bank word, factor entry with its quadrant
+   * - ``s+4``
+     - sample and factor registers
+     - sample entry, factor (twiddle, ``B[n]`` or the conjugated sample)
+   * - ``s+7``
+     - ``srsce_cmul`` output
+     - product and real sum (the power in DFT pass 1)
+   * - ``s+8``
+     - value register, lane power
+     - product, or the tap kept by window and threshold
+   * - ``s+9``
+     - butterfly input buffer
+     - row ``k``, column ``j`` of one of two banks
+
+The butterfly input buffer holds two blocks, 5 rows of 4 entries each. The
+output walk reads it in the order ``m`` outer and ``j`` inner. Output ``c`` of
+a block is selected in cycle ``t+1``, where ``t = s0 + OD + c``, ``s0`` is the
+cycle of the block's first read, and ``OD`` is 11 in pass 1 and ``4r + 4`` in a
+later pass of radix ``r``. The butterfly inputs are registered in cycle
+``t+2`` and ``z`` leaves ``srsce_butterfly`` in cycle ``t+6``. The gather
+register collects four outputs into one word, which is written back in cycle
+``t+7`` of its last output. In the last pass of a DFT, ``z`` goes to the output
+packer instead, two outputs a beat.
+
+Memory use
+~~~~~~~~~~
+
+Every macro has one port. A later pass of radix ``r`` reads ``r`` words and
+writes ``r`` words every ``4r`` cycles. The reads fall in the cycles of a
+block's first elements and the writes one cycle later modulo 4, so they never
+meet.
+
+.. list-table:: Bank use
+   :header-rows: 1
+
+   * - phase
+     - read
+     - written
+   * - load
+     - none
+     - W, one word a cycle, in the lane of the beat's antenna
+   * - inverse DFT pass 1
+     - W, one word a cycle
+     - T, one word every 4 cycles
+   * - inverse DFT passes 2 to ``P``
+     - T, ``r`` words in ``4r`` cycles
+     - T in place, ``r`` words in ``4r`` cycles
+   * - DFT pass 1
+     - T, one word a cycle
+     - W, one word every 4 cycles
+   * - DFT passes 2 to ``P-1``
+     - W, ``r`` words in ``4r`` cycles
+     - W in place, ``r`` words in ``4r`` cycles
+   * - DFT pass ``P``
+     - W, ``r`` words in ``4r`` cycles
+     - none, the results go to the output stream
+
+COEF is read once a cycle in every pass but DFT pass 1, at the base sequence
+word ``rev(i)/4`` in inverse DFT pass 1 and at the twiddle word
+``192 + t/4`` otherwise. Host accesses use COEF only while the tile is
+disabled and idle. POWER is read and written by ``srsce_power``, once each every
+four positions during user 0's DFT pass 1 and during the threshold calculation.
+
+Schedule
+~~~~~~~~
+
+A pass starts after the last write of the previous pass, so no pass reads a
+word before it is written. The last write of a pass is issued ``N + OD + 5``
+cycles after its first read, so the pass overhead is ``D = OD + 6``, 17 after
+pass 1 and ``4r + 10`` after a later pass. The last pass of a DFT keeps the
+same overhead. The first output beat of a DFT's last pass is written to the
+output FIFO ``OD + 8`` cycles after the pass's first read and accepted one
+cycle later, so ``E_r = 4r + 13``.
+
+The last beat of a group is in the input register one cycle after its transfer
+and is popped in the next cycle, whatever the gaps before it, because the run
+enable lets the FIFO hold at most one beat besides the input register. It is
+written to W two cycles after the pop, and inverse DFT pass 1 reads one cycle
+later, so ``K_in = 3``.
+
+The next group's load starts ``N + 34`` cycles after the first read of the
+group's last pass, when the last output of a radix-5 pass is in the output FIFO,
+whatever the radix of the last pass. No output is then in flight when the tile
+waits for an occasion's start beat. With input always valid and output always
+ready, the first beats of consecutive groups are
+
+``G = (N - 1) + K_in + (1 + U) S - (N + D_P) + (N - 1) + G_tail``
+
+cycles apart, where ``S`` is the sum of ``N + D_s`` over the ``P`` passes,
+``D_P`` is the overhead of the last pass and ``G_tail = 34``.
+
+.. list-table:: Latency and group interval of every length
+   :header-rows: 1
+
+   * - N
+     - P
+     - latency (cycles)
+     - group interval at 12 users (cycles)
+   * - 12
+     - 2
+     - 120
+     - 844
+   * - 24
+     - 3
+     - 240
+     - 1,714
+   * - 36
+     - 3
+     - 308
+     - 2,246
+   * - 48
+     - 3
+     - 376
+     - 2,778
+   * - 60
+     - 3
+     - 444
+     - 3,302
+   * - 72
+     - 4
+     - 668
+     - 4,856
+   * - 96
+     - 4
+     - 844
+     - 6,180
+   * - 108
+     - 4
+     - 928
+     - 6,816
+   * - 120
+     - 4
+     - 1,020
+     - 7,496
+   * - 144
+     - 4
+     - 1,188
+     - 8,776
+   * - 180
+     - 4
+     - 1,448
+     - 10,728
+   * - 192
+     - 4
+     - 1,532
+     - 11,372
+   * - 216
+     - 5
+     - 2,152
+     - 15,582
+   * - 240
+     - 4
+     - 1,876
+     - 13,960
+   * - 288
+     - 5
+     - 2,808
+     - 20,386
+   * - 300
+     - 4
+     - 2,304
+     - 17,192
+   * - 324
+     - 5
+     - 3,132
+     - 22,762
+   * - 360
+     - 5
+     - 3,464
+     - 25,182
+   * - 384
+     - 5
+     - 3,680
+     - 26,774
+   * - 432
+     - 5
+     - 4,112
+     - 29,942
+   * - 480
+     - 5
+     - 4,552
+     - 33,154
+   * - 540
+     - 5
+     - 5,092
+     - 37,114
+   * - 576
+     - 5
+     - 5,416
+     - 39,498
+   * - 600
+     - 5
+     - 5,640
+     - 41,126
+   * - 648
+     - 6
+     - 7,380
+     - 52,804
+   * - 720
+     - 5
+     - 6,720
+     - 49,046
+   * - 768
+     - 5
+     - 7,152
+     - 52,222
+
+Run enable
+~~~~~~~~~~
+
+Every run register copy computes, at each ``clk`` edge, whether the gated
+branches get the next edge. The inputs are registers: the input FIFO level
+``L_in`` and the input register's beat ``b_in`` from ``srsce_axis_in``, the
+sequencer's ``load_pop`` (a beat is popped at the next enabled edge) and
+``load_pop_next`` (``load_pop`` after that edge), and the output FIFO level
+``L_out`` from ``srsce_axis_out``. With ``p = run and load_pop``, the beats
+available after the next edge are ``L_in + b_in - p``. The run register is
+cleared when the sequencer needs a beat (``load_pop_next`` if run is set,
+``load_pop`` otherwise) and none is available, or when ``L_out`` is 4. It is
+set while the copy's reset is asserted, and each gate is also enabled by that
+reset.
+
+Output beats reach the output FIFO at most every other enabled cycle, so at
+most one beat arrives between a run decision and the edge it controls, and a
+full FIFO is the only level that must stop the lanes. The input FIFO pops only
+in enabled cycles and the output FIFO pushes only in enabled cycles.
+``s_axis_tready`` is high only while the sequencer loads a group, the group
+has beats left, and the FIFO level, the input register's beat and a beat that
+may arrive with ``s_axis_tready`` high add up to at most 3. At one beat a
+cycle the FIFO holds one beat and the input register another.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gate
+     - enable
+   * - ``lanes[i].u_lane.u_gate``
+     - run, or reset
+   * - ``u_seq.u_gate``
+     - run, or reset
+   * - ``u_coef_port.u_gate``
+     - run, or reset, or a host access in progress
+   * - ``u_power_gate``
+     - run, or reset, or the threshold calculation
+
+The test enable of every gate is ``scan_en``.
+
+Configuration copies and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``srsce_occasion`` copies ``LENGTH``, ``USERS``, ``FACTOR`` and the windows at
+every ``clk`` edge at which the start beat of an occasion can be accepted, the
+last time at the start beat's own transfer edge, so that a write in the same
+cycle takes effect at the next occasion. The sequencer takes its group copy of
+length, pass plan and users at the group's first pop. The threshold in use is
+taken from ``srsce_power`` when user 0's DFT of group 0 starts, after the
+previous occasion's calculation has finished, and holds for the occasion.
+
+``rst_n`` is registered by one ``csr_clk`` register, which also tells
+``srsce_csr`` that the ``clk`` domain is in reset, then by one ``clk`` register
+and by one ``clk`` register for each unit. ``csr_rst_n`` is registered by one
+``csr_clk`` register. Only control registers are reset. Banks, COEF, POWER and
+the datapath keep their contents.
