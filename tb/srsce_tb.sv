@@ -32,17 +32,18 @@ module srsce_tb;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
 
-  // schedule constants of the specification, -1 where it gives none
-  localparam int K_IN = -1;
-  localparam int D_FIRST = -1;
-  localparam int D_RADIX2 = -1;
-  localparam int D_RADIX3 = -1;
-  localparam int D_RADIX4 = -1;
-  localparam int D_RADIX5 = -1;
-  localparam int E_RADIX2 = -1;
-  localparam int E_RADIX3 = -1;
-  localparam int E_RADIX4 = -1;
-  localparam int E_RADIX5 = -1;
+  // schedule constants of the specification
+  localparam int K_IN = 3;
+  localparam int D_FIRST = 17;
+  localparam int D_RADIX2 = 18;
+  localparam int D_RADIX3 = 22;
+  localparam int D_RADIX4 = 26;
+  localparam int D_RADIX5 = 30;
+  localparam int E_RADIX2 = 21;
+  localparam int E_RADIX3 = 25;
+  localparam int E_RADIX4 = 29;
+  localparam int E_RADIX5 = 33;
+  localparam int G_TAIL = 34;
 
   // reset effects reach the ports through registers, so port checks start this many csr_clk cycles into a reset
   localparam int CORE_RESET_GRACE = 4;
@@ -330,7 +331,6 @@ module srsce_tb;
   bit abandon_outputs = 1'b0;
   bit out_held = 1'b0;
   logic [274:0] out_held_beat = '0;
-  real first_in_ns = 0.0;
   real last_out_ns = 0.0;
 
   function automatic void compare_beat(input int index);
@@ -731,6 +731,26 @@ module srsce_tb;
     return total + output_delay(radix);
   endfunction
 
+  function automatic int spec_group_interval(input int points, input int user_count);
+    string plan;
+    int passes;
+    int radix;
+    int overhead;
+    int pass_sum;
+    plan = pass_plan(points);
+    passes = plan.len();
+    if (passes == 0) begin
+      return -1;
+    end
+    pass_sum = 0;
+    for (int pass = 1; pass <= passes; pass++) begin
+      radix = int'(plan.getc(pass - 1)) - 48;
+      overhead = pass == 1 ? D_FIRST : pass_overhead(radix);
+      pass_sum = pass_sum + points + overhead;
+    end
+    return (points - 1) + K_IN + (1 + user_count) * pass_sum - (points + overhead) + (points - 1) + G_TAIL;
+  endfunction
+
   function automatic longint group_latency(input int group);
     return out_group_time[group] - in_time[group * length + length - 1];
   endfunction
@@ -775,9 +795,12 @@ module srsce_tb;
     $display("FIGURE stream_start_ns %0d", longint'(real'(in_time[0]) * period_ns));
     $display("FIGURE stream_end_ns %0d", longint'(last_out_ns));
     $display("FIGURE group_cycles %0d", interval);
+    if (interval != longint'(spec_group_interval(length, users))) begin
+      fail($sformatf("group interval %0d, specification %0d", interval, spec_group_interval(length, users)));
+    end
   endfunction
 
-  // test programs: each run is a list of steps, executed in order by one interpreter
+  // each run is built as a list of steps for one interpreter, so that every timed access is compiled once
   localparam longint ANY_RESPONSE = 3;
   localparam longint ALL = 64'hffff_ffff;
   localparam longint FROM_LITERAL = 0;
