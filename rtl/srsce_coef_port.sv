@@ -78,7 +78,11 @@ module srsce_coef_port
           state <= MERGE_WORD;
         end
         MERGE_WORD: begin
-          state <= coef_write ? WRITE_WORD : ANSWER;
+          if (coef_write) begin
+            state <= WRITE_WORD;
+          end else begin
+            state <= ANSWER;
+          end
           host_active <= coef_write;
           coef_done <= !coef_write;
           coef_error <= 1'b0;
@@ -153,7 +157,7 @@ module srsce_coef_port
 
   // read register beside the macro, then entry selection towards the lanes
   logic [127:0] read_word;
-  coef_select_t select_delay [2];
+  coef_select_t [1:0] select_delay;
 
   always_ff @(posedge coef_clock) begin
     read_word <= memory_read_data;

@@ -1,3 +1,5 @@
+// each copy stands beside its clock gate, so synthesis keeps the copies apart
+(* keep_hierarchy *)
 module srsce_run (
   input  logic       clock,
   input  logic       reset,

@@ -204,6 +204,17 @@ module srsce_seq
     end
   end
 
+  // spans are at most N / 4, eight bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] next_span;
+  logic [9:0] next_stride;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0] next_blocks;
+
+  assign next_span = group_spans[next_pass];
+  assign next_stride = group_spans[next_pass + 3'd1];
+  assign next_blocks = group_blocks[next_pass];
+
   always_ff @(posedge sequencer_clock) begin
     if (pass_start) begin
       pass_first <= (next_pass == 3'd0);
@@ -213,9 +224,9 @@ module srsce_seq
       pass_output <= (next_transform != 4'd0) & (next_pass == group_passes - 3'd1);
       pass_accumulate <= (next_transform == 4'd1) & (next_pass == 3'd0);
       pass_radix <= group_plan[next_pass];
-      pass_span <= group_spans[next_pass][7:0];
-      pass_stride <= (next_pass == 3'(PASSES_MAX - 1)) ? 8'd0 : group_spans[next_pass + 3'd1][7:0];
-      pass_blocks <= group_blocks[next_pass];
+      pass_span <= next_span[7:0];
+      pass_stride <= (next_pass == 3'(PASSES_MAX - 1)) ? 8'd0 : next_stride[7:0];
+      pass_blocks <= next_blocks;
     end
   end
 
@@ -335,7 +346,8 @@ module srsce_seq
   /* verilator lint_off UNUSEDSIGNAL */
   element_t ahead_two;
   element_t ahead_one;
-  element_t element [8];
+  element_t [7:0] element;
+  logic [7:0]     element_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic [9:0] twiddle_index;
@@ -405,13 +417,14 @@ module srsce_seq
     end
     element[1] <= element[0];
     element[1].in_window <= (element[0].distance >= 0) & (element[0].distance < $signed({1'b0, user_length}));
-    for (int stage = 2; stage < 8; stage++) begin
-      element[stage] <= element[stage - 1];
-    end
+    element[7:2] <= element[6:1];
+  end
+
+  always_ff @(posedge sequencer_clock) begin
     if (reset) begin
-      for (int stage = 0; stage < 8; stage++) begin
-        element[stage].valid <= 1'b0;
-      end
+      element_valid <= '0;
+    end else begin
+      element_valid <= {element_valid[6:0], ahead_one.valid};
     end
   end
 
@@ -434,7 +447,7 @@ module srsce_seq
     if (reset) begin
       accumulate_valid <= 1'b0;
     end else begin
-      accumulate_valid <= element[7].valid & element[7].accumulate;
+      accumulate_valid <= element_valid[7] & element[7].accumulate;
     end
     accumulate_index <= element[7].position;
     accumulate_first <= (group_index == 2'd0);
@@ -470,7 +483,6 @@ module srsce_seq
   );
 
   typedef struct packed {
-    logic       valid;
     logic       inverse;
     logic       write_tap;
     logic       output_pass;
@@ -485,11 +497,11 @@ module srsce_seq
   } result_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  result_t result [6];
+  result_t [5:0] result;
+  logic [5:0]    result_valid_delay;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge sequencer_clock) begin
-    result[0].valid <= result_valid;
     result[0].inverse <= pass_inverse;
     result[0].write_tap <= pass_write_tap;
     result[0].output_pass <= pass_output;
@@ -501,13 +513,14 @@ module srsce_seq
     result[0].column <= result_column;
     result[0].entry <= pass_first ? result_row[1:0] : result_column;
     result[0].word <= result_word;
-    for (int stage = 1; stage < 6; stage++) begin
-      result[stage] <= result[stage - 1];
-    end
+    result[5:1] <= result[4:0];
+  end
+
+  always_ff @(posedge sequencer_clock) begin
     if (reset) begin
-      for (int stage = 0; stage < 6; stage++) begin
-        result[stage].valid <= 1'b0;
-      end
+      result_valid_delay <= '0;
+    end else begin
+      result_valid_delay <= {result_valid_delay[4:0], result_valid};
     end
   end
 
@@ -519,7 +532,7 @@ module srsce_seq
 
   assign read_work = ahead_one.valid & ahead_one.read & !ahead_one.read_tap;
   assign read_tap = ahead_one.valid & ahead_one.read & ahead_one.read_tap;
-  assign write_back = result[5].valid & !result[5].output_pass & (result[5].entry == 2'd3);
+  assign write_back = result_valid_delay[5] & !result[5].output_pass & (result[5].entry == 2'd3);
 
   always_comb begin
     control = '0;
@@ -560,7 +573,7 @@ module srsce_seq
     control.in_window = element[5].in_window;
 
     // butterfly input buffer
-    control.buffer_write = element[6].valid;
+    control.buffer_write = element_valid[6];
     control.buffer_bank = element[6].bank;
     control.buffer_row = element[6].row;
     control.buffer_column = element[6].column;
@@ -573,7 +586,7 @@ module srsce_seq
     control.inverse = result[0].inverse;
 
     // output word
-    control.gather_write = result[4].valid & !result[4].output_pass;
+    control.gather_write = result_valid_delay[4] & !result[4].output_pass;
     control.gather_entry = result[4].entry;
   end
 
@@ -591,8 +604,8 @@ module srsce_seq
       pack <= 1'b0;
       push <= 1'b0;
     end else begin
-      pack <= result[5].valid & result[5].output_pass & !result[5].column[0];
-      push <= result[5].valid & result[5].output_pass & result[5].column[0];
+      pack <= result_valid_delay[5] & result[5].output_pass & !result[5].column[0];
+      push <= result_valid_delay[5] & result[5].output_pass & result[5].column[0];
     end
     push_user <= {group_index, 2'b00, result[5].user, result[5].word, result[5].column[1], 1'b0};
     push_last <= result[5].last;
