@@ -1353,7 +1353,9 @@ module srsce_tb;
         load("small48", number);
         program_occasion(1'b1, 1'b1);
         start();
-        add(STEP_POLL_BUSY, -1, 0, -8, 0, 0, "STATUS with an occasion in flight");
+        add(STEP_WAIT_INPUTS, 2000, 1, 0, 0, 0, "start beat");
+      wait_clk(16);
+      add(STEP_POLL_BUSY, -1, 0, -8, 0, 0, "STATUS with an occasion in flight");
         end_occasion(0, $sformatf("small48 occasion %0d", number));
       end
     endfunction
@@ -1425,10 +1427,10 @@ module srsce_tb;
         end
       end
       STEP_WAIT_INPUTS: begin
-        while (in_pos < in_count) begin
+        while (in_pos < (b > 0 ? b : in_count)) begin
           @(negedge clk);
           if (cycle - start_cycle > a) begin
-            fail($sformatf("%s: %0d of %0d input beats accepted", text, in_pos, in_count));
+            fail($sformatf("%s: %0d of %0d input beats accepted", text, in_pos, b > 0 ? b : in_count));
             break;
           end
         end
