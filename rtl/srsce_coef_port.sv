@@ -103,15 +103,24 @@ module srsce_coef_port
     end
   end
 
+  logic [127:0] merged_word;
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      for (int part = 0; part < 4; part++) begin
+        if (coef_entry[1:0] == 2'(position) && coef_write_strobe[part]) begin
+          merged_word[32*position + 8*part +: 8] = coef_write_data[8*part +: 8];
+        end else begin
+          merged_word[32*position + 8*part +: 8] = memory_read_data[32*position + 8*part +: 8];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (state == MERGE_WORD) begin
       coef_read_data <= memory_read_data[32*coef_entry[1:0] +: 32];
-      merged <= memory_read_data;
-      for (int lane_byte = 0; lane_byte < 4; lane_byte++) begin
-        if (coef_write_strobe[lane_byte]) begin
-          merged[32*coef_entry[1:0] + 8*lane_byte +: 8] <= coef_write_data[8*lane_byte +: 8];
-        end
-      end
+      merged <= merged_word;
     end
   end
 
