@@ -33,7 +33,7 @@ module srsce_occasion
     end else if (capture) begin
       length <= csr_length;
       plan <= length_plan(csr_length);
-      passes <= plan_passes(length_plan(csr_length));
+      passes <= length_passes(csr_length);
       users <= csr_users;
       factor <= csr_factor;
     end

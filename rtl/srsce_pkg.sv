@@ -131,6 +131,40 @@ package srsce_pkg;
     return passes;
   endfunction
 
+  // per-length tables, folded into constants at elaboration
+  function automatic pass_values_t length_blocks(input logic [9:0] length);
+    pass_values_t blocks;
+    blocks = '0;
+    for (int index = 0; index < LENGTHS; index++) begin
+      if (LENGTH_TABLE[index] == length) begin
+        blocks = plan_blocks(PLAN_TABLE[index]);
+      end
+    end
+    return blocks;
+  endfunction
+
+  function automatic pass_values_t length_spans(input logic [9:0] length);
+    pass_values_t spans;
+    spans = '0;
+    for (int index = 0; index < LENGTHS; index++) begin
+      if (LENGTH_TABLE[index] == length) begin
+        spans = plan_spans(PLAN_TABLE[index]);
+      end
+    end
+    return spans;
+  endfunction
+
+  function automatic logic [2:0] length_passes(input logic [9:0] length);
+    logic [2:0] passes;
+    passes = '0;
+    for (int index = 0; index < LENGTHS; index++) begin
+      if (LENGTH_TABLE[index] == length) begin
+        passes = plan_passes(PLAN_TABLE[index]);
+      end
+    end
+    return passes;
+  endfunction
+
   // sequencer to lane broadcast, one word a cycle
   typedef struct packed {
     logic       work_enable;

@@ -70,7 +70,16 @@ module srsce_seq
   logic       load_start;
   logic       load_pop_next_new;
 
-  assign load_pop_next_new = load_start | (load_pop_next & (pop_count != length - 10'd1));
+  // last pop counts, registered from the occasion's length, which settles well before they are reached
+  logic [9:0] pop_last;
+  logic [9:0] pop_before_last;
+
+  always_ff @(posedge sequencer_clock) begin
+    pop_last <= length - 10'd1;
+    pop_before_last <= length - 10'd2;
+  end
+
+  assign load_pop_next_new = load_start | (load_pop_next & (pop_count != pop_last));
 
   always_ff @(posedge sequencer_clock) begin
     if (reset) begin
@@ -134,8 +143,8 @@ module srsce_seq
   end
 
   always_ff @(posedge sequencer_clock) begin
-    group_blocks <= plan_blocks(group_plan);
-    group_spans <= plan_spans(group_plan);
+    group_blocks <= length_blocks(group_length);
+    group_spans <= length_spans(group_length);
     quarter <= {2'b00, group_length[9:2]};
     drain_end <= {1'b0, group_length} + 11'd34;
     three_quarters <= {1'b0, group_length} - {3'd0, group_length[9:2]};
@@ -164,7 +173,7 @@ module srsce_seq
   logic        output_start;
 
   assign final_pass = pass_last & (transform == group_users);
-  assign pass_start = (load_phase & load_pop_next & (pop_count == length - 10'd2))
+  assign pass_start = (load_phase & load_pop_next & (pop_count == pop_before_last))
                     | (!load_phase & !final_pass & (timer == pass_period));
   assign load_start = !load_phase & final_pass & (timer == drain_end);
   assign output_start = !load_phase & (timer == {5'd0, pass_output_start});
