@@ -192,20 +192,27 @@ module srsce_lane
     power <= real_sum[31:0];
   end
 
-  // butterfly input buffer, two banks of rows k and columns j
-  logic [31:0] buffer [2][5][4];
+  // delay line of butterfly inputs; input k of output m is taken where the product of row k has moved to
+  localparam int DEPTH = 34;
 
-  always_ff @(posedge lane_clock) begin
-    if (step.buffer_write) begin
-      buffer[step.buffer_bank][step.buffer_row][step.buffer_column] <= value;
-    end
-  end
-
+  logic [31:0] line [1:DEPTH-1];
   logic [31:0] inputs [5];
 
   always_ff @(posedge lane_clock) begin
-    for (int row = 0; row < 5; row++) begin
-      inputs[row] <= buffer[step.select_bank][row][step.select_column];
+    line[1] <= value;
+    for (int position = 2; position < DEPTH; position++) begin
+      line[position] <= line[position - 1];
+    end
+  end
+
+  always_ff @(posedge lane_clock) begin
+    for (int k = 0; k < 5; k++) begin
+      inputs[k] <= '0;
+      for (int position = 1; position < DEPTH; position++) begin
+        if (tap_reachable(k, position) && step.tap[k] == 6'(position)) begin
+          inputs[k] <= line[position];
+        end
+      end
     end
   end
 

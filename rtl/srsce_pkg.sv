@@ -165,6 +165,21 @@ package srsce_pkg;
     return passes;
   endfunction
 
+  // delay line positions that can feed butterfly input k: pass 1 takes 4 + m - k,
+  // a later pass of radix r takes 4 (r - 1 - k + m) + 1
+  function automatic logic tap_reachable(input int k, input int position);
+    logic reachable;
+    reachable = (k <= 3) && (position >= 4 - k) && (position <= 7 - k);
+    for (int radix = 2; radix <= 5; radix++) begin
+      for (int m = 0; m < radix; m++) begin
+        if (k < radix && position == 4 * (radix - 1 - k + m) + 1) begin
+          reachable = 1'b1;
+        end
+      end
+    end
+    return reachable;
+  endfunction
+
   // sequencer to lane broadcast, one word a cycle
   typedef struct packed {
     logic       work_enable;
@@ -179,12 +194,7 @@ package srsce_pkg;
     logic       conjugate;
     logic       masked;
     logic       in_window;
-    logic       buffer_write;
-    logic       buffer_bank;
-    logic [2:0] buffer_row;
-    logic [1:0] buffer_column;
-    logic       select_bank;
-    logic [1:0] select_column;
+    logic [4:0][5:0] tap;
     logic [2:0] radix;
     logic [2:0] index;
     logic       inverse;

@@ -279,7 +279,6 @@ module srsce_seq
   logic       read_valid;
   logic [2:0] read_row;
   logic [1:0] read_column;
-  logic       read_bank;
   logic [7:0] read_word;
   logic [9:0] read_position;
   logic [9:0] read_exponent;
@@ -306,7 +305,6 @@ module srsce_seq
     .last     (read_last),
     .row      (read_row),
     .column   (read_column),
-    .bank     (read_bank),
     .word     (read_word),
     .position (read_position),
     .exponent (read_exponent)
@@ -324,7 +322,7 @@ module srsce_seq
     .wrap     (reversed_wrap)
   );
 
-  // element pipeline from the walk (three cycles ahead) to the buffer write
+  // element pipeline from the walk (three cycles ahead) to the product
   typedef struct packed {
     logic              valid;
     logic              first;
@@ -336,7 +334,6 @@ module srsce_seq
     logic [1:0]        entry;
     logic [2:0]        row;
     logic [1:0]        column;
-    logic              bank;
     logic [9:0]        position;
     logic [9:0]        reversed;
     logic [9:0]        exponent;
@@ -374,7 +371,6 @@ module srsce_seq
     ahead_two.entry <= pass_first ? reversed[1:0] : read_column;
     ahead_two.row <= read_row;
     ahead_two.column <= pass_first ? 2'd0 : read_column;
-    ahead_two.bank <= read_bank;
     ahead_two.position <= read_position;
     ahead_two.reversed <= reversed;
     ahead_two.exponent <= read_exponent;
@@ -468,7 +464,6 @@ module srsce_seq
   logic       result_last;
   logic [2:0] result_row;
   logic [1:0] result_column;
-  logic       result_bank;
   logic [7:0] result_word;
 
   srsce_walk u_result_walk (
@@ -485,7 +480,6 @@ module srsce_seq
     .last     (result_last),
     .row      (result_row),
     .column   (result_column),
-    .bank     (result_bank),
     .word     (result_word),
     .position (result_position),
     .exponent (result_exponent)
@@ -581,13 +575,14 @@ module srsce_seq
     control.masked = element[5].first & !element[5].inverse;
     control.in_window = element[5].in_window;
 
-    // butterfly input buffer
-    control.buffer_write = element_valid[6];
-    control.buffer_bank = element[6].bank;
-    control.buffer_row = element[6].row;
-    control.buffer_column = element[6].column;
-    control.select_bank = result_bank;
-    control.select_column = pass_first ? 2'd0 : result_column;
+    // butterfly inputs from the delay line
+    for (int k = 0; k < 5; k++) begin
+      if (pass_first) begin
+        control.tap[k] = 6'd4 + {3'd0, result_row} - 6'(k);
+      end else begin
+        control.tap[k] = {4'(pass_radix) + 4'(result_row) - 4'(k) - 4'd1, 2'b01};
+      end
+    end
 
     // butterfly
     control.radix = result[0].radix;

@@ -12,7 +12,6 @@ module srsce_walk (
   output logic       last,
   output logic [2:0] row,
   output logic [1:0] column,
-  output logic       bank,
   output logic [7:0] word,
   output logic [9:0] position,
   output logic [9:0] exponent
@@ -55,7 +54,6 @@ module srsce_walk (
       count <= '0;
       row <= '0;
       column <= '0;
-      bank <= 1'b0;
       group <= '0;
       block_word <= '0;
       word <= '0;
@@ -70,7 +68,6 @@ module srsce_walk (
       if (first) begin
         row <= row_last ? 3'd0 : row + 3'd1;
         if (row_last) begin
-          bank <= !bank;
           word <= word + 8'd1;
         end
       end else if (!column_last) begin
@@ -86,7 +83,6 @@ module srsce_walk (
       end else begin
         column <= 2'd0;
         row <= 3'd0;
-        bank <= !bank;
         row_exponent <= '0;
         row_step <= '0;
         exponent <= '0;
