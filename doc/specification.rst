@@ -432,7 +432,7 @@ Units
      - ``srsce_lane``
      - lane branch
      - banks W (``u_work``) and T (``u_tap``), complex multiplier, butterfly
-       input buffer, butterfly, word gathering
+       input delay line, butterfly, word gathering
    * - ``u_coef_port``, ``u_coef``
      - ``srsce_coef_port``, ``srsce_sram``
      - COEF branch
@@ -490,16 +490,19 @@ read.
    * - ``s+8``
      - value register, lane power
      - product, or the tap kept by window and threshold
-   * - ``s+9``
-     - butterfly input buffer
-     - row ``k``, column ``j`` of one of two banks
+   * - ``s+8+p``
+     - delay line position ``p``
+     - the same value, ``p`` from 1 to 33
 
-The butterfly input buffer holds two blocks, 5 rows of 4 entries each. The
-output walk reads it in the order ``m`` outer and ``j`` inner. Output ``c`` of
-a block is selected in cycle ``t+1``, where ``t = s0 + OD + c``, ``s0`` is the
-cycle of the block's first read, and ``OD`` is 11 in pass 1 and ``4r + 4`` in a
-later pass of radix ``r``. The butterfly inputs are registered in cycle
-``t+2`` and ``z`` leaves ``srsce_butterfly`` in cycle ``t+6``. The gather
+The output walk takes the butterflies in the order ``m`` outer and ``j``
+inner. Output ``c`` of a block is selected in cycle ``t+1``, where
+``t = s0 + OD + c``, ``s0`` is the cycle of the block's first read, and ``OD``
+is 11 in pass 1 and ``4r + 4`` in a later pass of radix ``r``. Butterfly input
+``k`` is then at delay line position ``4 + m - k`` in pass 1 and
+``4(r - 1 - k + m) + 1`` in a later pass, which the sequencer broadcasts. Each
+input selects among the positions it can reach. The butterfly inputs are
+registered in cycle ``t+2`` and ``z`` leaves ``srsce_butterfly`` in cycle
+``t+6``. The gather
 register collects four outputs into one word, which is written back in cycle
 ``t+7`` of its last output. In the last pass of a DFT, ``z`` goes to the output
 packer instead, two outputs a beat.
