@@ -557,11 +557,11 @@ same overhead. The first output beat of a DFT's last pass is written to the
 output FIFO ``OD + 8`` cycles after the pass's first read and accepted one
 cycle later, so ``E_r = 4r + 13``.
 
-The last beat of a group is in the input register one cycle after its transfer
-and is popped in the next cycle, whatever the gaps before it, because the run
-enable lets the FIFO hold at most one beat besides the input register. It is
-written to W two cycles after the pop, and inverse DFT pass 1 reads one cycle
-later, so ``K_in = 3``.
+The last beat of a group is popped from the input FIFO at the second edge after
+its transfer, whatever the gaps before it, because the run enable lets the FIFO
+hold at most one beat besides the input register. The sequencer issues the
+first read of inverse DFT pass 1 in the third cycle after the transfer, while
+the lane writes that beat to W, so ``K_in = 3``.
 
 The next group's load starts ``N + 34`` cycles after the first read of the
 group's last pass, when the last output of a radix-5 pass is in the output FIFO,
