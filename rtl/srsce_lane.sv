@@ -205,8 +205,8 @@ module srsce_lane
     end
   end
 
-  always_ff @(posedge lane_clock) begin
-    for (int k = 0; k < 5; k++) begin
+  for (genvar k = 0; k < 5; k++) begin : taps
+    always_ff @(posedge lane_clock) begin
       inputs[k] <= '0;
       for (int position = 1; position < DEPTH; position++) begin
         if (tap_reachable(k, position) && step.tap[k] == 6'(position)) begin

@@ -527,6 +527,13 @@ module srsce_seq
     end
   end
 
+  // delay line positions of the butterfly inputs
+  logic [4:0][5:0] tap;
+
+  for (genvar k = 0; k < 5; k++) begin : taps
+    assign tap[k] = pass_first ? 6'd4 + {3'd0, result_row} - 6'(k) : {4'(pass_radix) + 4'(result_row) - 4'(k) - 4'd1, 2'b01};
+  end
+
   // lane broadcast
   lane_control_t control;
   logic          read_work;
@@ -576,13 +583,7 @@ module srsce_seq
     control.in_window = element[5].in_window;
 
     // butterfly inputs from the delay line
-    for (int k = 0; k < 5; k++) begin
-      if (pass_first) begin
-        control.tap[k] = 6'd4 + {3'd0, result_row} - 6'(k);
-      end else begin
-        control.tap[k] = {4'(pass_radix) + 4'(result_row) - 4'(k) - 4'd1, 2'b01};
-      end
-    end
+    control.tap = tap;
 
     // butterfly
     control.radix = result[0].radix;
