@@ -1,0 +1,53 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = srsce
+export DESIGN_NICKNAME = srsce
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/srsce_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 904.224
+export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.4545
+export CORE_MARGIN = 2
+export REMOVE_ABC_BUFFERS = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# clock tree and routing
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,41 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# each lane keeps its own module, so that registers copied into every lane are not merged into one across the die
+setattr -mod -set keep_hierarchy 1 srsce_lane*
+
+# coarse and fine generic synthesis
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -top $::env(DESIGN_NAME) -flatten {*}$synth_args
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# technology mapping
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+# abc maps to LVT and RVT only, SLVT is left to timing repair, which swaps just the critical cells
+set map_libs {}
+foreach lib $::env(LIB_FILES) {
+  if {![string match *_SLVT_* $lib]} {
+    lappend map_libs -liberty $lib
+  }
+}
+log_cmd abc -script $abc_script {*}$map_libs {*}$lib_dont_use_args \
+  -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

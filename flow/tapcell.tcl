@@ -1,0 +1,8 @@
+# row pieces under 10 um beside the macros are dropped, since they can end up without a tap
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 10
