@@ -69,8 +69,8 @@ module srsce
   logic [9:0]       csr_length;
   logic [3:0]       csr_users;
   logic [7:0]       csr_factor;
-  logic [11:0][9:0] csr_window_start;
-  logic [11:0][9:0] csr_window_length;
+  logic [USERS_MAX-1:0][9:0] csr_window_start;
+  logic [USERS_MAX-1:0][9:0] csr_window_length;
   logic [2:0]       error_clear;
   logic             idle;
   logic [31:0]      threshold_next;
@@ -136,8 +136,8 @@ module srsce
   logic [2:0]       passes;
   logic [3:0]       users;
   logic [7:0]       factor;
-  logic [11:0][9:0] window_start;
-  logic [11:0][9:0] window_length;
+  logic [USERS_MAX-1:0][9:0] window_start;
+  logic [USERS_MAX-1:0][9:0] window_length;
 
   srsce_occasion u_occasion (
     .clock             (clk),

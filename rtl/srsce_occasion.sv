@@ -10,15 +10,15 @@ module srsce_occasion
   input  logic [9:0]       csr_length,
   input  logic [3:0]       csr_users,
   input  logic [7:0]       csr_factor,
-  input  logic [11:0][9:0] csr_window_start,
-  input  logic [11:0][9:0] csr_window_length,
+  input  logic [USERS_MAX-1:0][9:0] csr_window_start,
+  input  logic [USERS_MAX-1:0][9:0] csr_window_length,
   output logic [9:0]       length,
   output plan_t            plan,
   output logic [2:0]       passes,
   output logic [3:0]       users,
   output logic [7:0]       factor,
-  output logic [11:0][9:0] window_start,
-  output logic [11:0][9:0] window_length,
+  output logic [USERS_MAX-1:0][9:0] window_start,
+  output logic [USERS_MAX-1:0][9:0] window_length,
   output logic             idle
 );
 

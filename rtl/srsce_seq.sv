@@ -12,8 +12,8 @@ module srsce_seq
   input  plan_t                plan,
   input  logic [2:0]           passes,
   input  logic [3:0]           users,
-  input  logic [11:0][9:0]     window_start,
-  input  logic [11:0][9:0]     window_length,
+  input  logic [USERS_MAX-1:0][9:0]     window_start,
+  input  logic [USERS_MAX-1:0][9:0]     window_length,
   input  logic [31:0]          threshold_next,
   input  logic                 threshold_busy,
   output logic                 load_pop,
@@ -258,7 +258,7 @@ module srsce_seq
   assign user = transform - 4'd1;
 
   always_ff @(posedge sequencer_clock) begin
-    if (transform == 4'd0 || transform > 4'(USERS_MAX)) begin
+    if (transform == 4'd0) begin
       user_start <= '0;
       user_length <= '0;
     end else begin
