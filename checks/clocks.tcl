@@ -35,9 +35,13 @@ if {![file exists $sdc]} {
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+set spef [file rootname $database].spef
 if {[info exists ::env(CLOCKS_SPEF)]} {
-  read_spef $::env(CLOCKS_SPEF)
-  set parasitics $::env(CLOCKS_SPEF)
+  set spef $::env(CLOCKS_SPEF)
+}
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics $spef
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement

@@ -1,9 +1,9 @@
 #!/bin/bash
-# usage: checks/xprop.sh [NETLIST | rtl]
+# usage: checks/xprop.sh [NETLIST...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-source=${1:-build/flow/results/asap7/srsce/base/1_2_yosys.v}
+design=${*:-build/flow/results/asap7/srsce/base/1_2_yosys.v}
 work=build/checks/xprop
 mkdir -p "$work"
 
@@ -15,22 +15,23 @@ fail() {
 command -v iverilog >/dev/null || fail "iverilog not found"
 checks/models.sh build/checks/models/asap7_cells.v >/dev/null || fail "cell models not built"
 
-if [ "$source" = rtl ]; then
-  design=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-else
-  test -f "$source" || fail "no netlist $source"
-  design=$source
-fi
+for file in $design; do
+  test -f "$file" || fail "no file $file"
+done
+
+rm -f "$work/xprop.vvp" "$work/xprop.log"
 
 # specify blocks are ignored, so the cells' edge-sensitive paths only draw warnings
 iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb checks/xprop_tb.sv $design \
-  build/checks/models/asap7_cells.v 2>&1 \
-  | grep -v 'sorry: ifnone with an edge-sensitive path' > "$work/compile.log"
-test -s "$work/xprop.vvp" && ! grep -q -i 'error' "$work/compile.log" \
-  || { cat "$work/compile.log"; fail "compilation of $source failed"; }
+  build/checks/models/asap7_cells.v > "$work/compile.log" 2>&1
+status=$?
+if [ $status -ne 0 ] || [ ! -s "$work/xprop.vvp" ]; then
+  grep -v 'ifnone with an edge-sensitive path' "$work/compile.log" | tail -n 20
+  fail "compilation of $design failed"
+fi
 
 timeout ${XPROP_TIMEOUT:-1800} vvp -n "$work/xprop.vvp" > "$work/xprop.log" 2>&1
 status=$?
 grep -v '^warning: ce_in=1' "$work/xprop.log" | tail -n 25
-[ $status -eq 0 ] || fail "simulation of $source stopped with status $status"
+[ $status -eq 0 ] || fail "simulation of $design stopped with status $status"
 grep -q '^XPROP PASS' "$work/xprop.log" || exit 1

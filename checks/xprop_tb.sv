@@ -55,7 +55,7 @@ module xprop_tb;
   task automatic report(input string name, input logic [31:0] value);
     unknowns++;
     if (unknowns <= 20) begin
-      $display("xprop: %0t ps %s = %b", $time, name, value);
+      $display("xprop: %t %s = %0b", $realtime, name, value);
     end
   endtask
 
@@ -140,6 +140,8 @@ module xprop_tb;
   logic [31:0] data;
 
   initial begin
+    $timeformat(-9, 3, " ns", 0);
+
     // both resets held, then released together
     csr_cycles(RESET_CYCLES);
     rst_n = 1'b1;
