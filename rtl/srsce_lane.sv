@@ -230,12 +230,22 @@ module srsce_lane
   );
 
   // output word gathering, or the input beat during a load
-  always_ff @(posedge lane_clock) begin
-    if (step.capture_lanes[LANE]) begin
-      gather <= beat;
-    end else if (step.gather_write) begin
-      gather[32*step.gather_entry +: 32] <= result;
+  logic [127:0] gather_next;
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      if (step.capture_lanes[LANE]) begin
+        gather_next[32*position +: 32] = beat[32*position +: 32];
+      end else if (step.gather_write && step.gather_entry == 2'(position)) begin
+        gather_next[32*position +: 32] = result;
+      end else begin
+        gather_next[32*position +: 32] = gather[32*position +: 32];
+      end
     end
+  end
+
+  always_ff @(posedge lane_clock) begin
+    gather <= gather_next;
   end
 
 endmodule
