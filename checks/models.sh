@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: checks/models.sh OUTPUT_FILE
+# usage: checks/models.sh OUTPUT_FILE, with the SRAM model written beside it
 set -euo pipefail
 
 output=$1
@@ -35,7 +35,7 @@ grep -q '^module fakeram_256x128' "$work/fakeram.v" || { echo "models: no SRAM m
   cat "$work/rvt.v"
   sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$work/rvt.v"
   sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$work/rvt.v"
-  cat "$work/fakeram.v"
 } > "$output.new"
 mv "$output.new" "$output"
+mv "$work/fakeram.v" "$(dirname "$output")/fakeram_256x128.v"
 echo "models: $(grep -c '^module' "$output") cell models in $output"

@@ -24,19 +24,20 @@ def net_name(text):
     return re.sub(r"\s+", "", text)
 
 
-def cell_outputs(models):
+def cell_outputs(paths):
     outputs = {}
     module = None
-    with open(models) as file:
-        for line in file:
-            match = re.match(r"\s*module\s+(\w+)", line)
-            if match:
-                module = match.group(1)
-                outputs[module] = set()
-                continue
-            match = re.match(r"\s*output\s+(?:reg\s+)?(?:\[[^]]*\]\s*)?([\w\s,]+);", line)
-            if match and module:
-                outputs[module].update(name.strip() for name in match.group(1).split(","))
+    for path in paths:
+        with open(path) as file:
+            for line in file:
+                match = re.match(r"\s*module\s+(\w+)", line)
+                if match:
+                    module = match.group(1)
+                    outputs[module] = set()
+                    continue
+                match = re.match(r"\s*output\s+(?:reg\s+|wire\s+)?(?:\[[^]]*\]\s*)?([\w\s,]+)", line)
+                if match and module:
+                    outputs[module].update(name.strip() for name in match.group(1).split(",") if name.strip())
     return outputs
 
 
@@ -233,6 +234,7 @@ def netlist_from_database(database, work):
 
 
 def simulate(netlist_path, models, chains, work, timeout):
+    sram = os.path.join(ROOT, "tb", "models", "fakeram_256x128.v")
     lengths = [len(flops) for flops, _ in chains]
     with open(os.path.join(work, "scan_chains.svh"), "w") as file:
         file.write("localparam bit [255:0] LENGTHS = {%s};\n" % ", ".join(f"32'd{length}" for length in reversed(lengths)))
@@ -242,20 +244,23 @@ def simulate(netlist_path, models, chains, work, timeout):
     if os.path.exists(binary):
         os.remove(binary)
     compile_command = ["iverilog", "-g2012", "-I", work, "-s", "scan_tb", "-o", binary,
-                       os.path.join(ROOT, "checks", "scan_tb.sv"), netlist_path, models]
+                       os.path.join(ROOT, "checks", "scan_tb.sv"), netlist_path, models, sram]
     result = subprocess.run(compile_command, capture_output=True, text=True)
     messages = [line for line in result.stderr.splitlines() if "ifnone with an edge-sensitive path" not in line]
     if result.returncode != 0 or not os.path.exists(binary):
         print("\n".join(messages[-20:]))
         fail(f"compilation of {netlist_path} failed")
+    log = os.path.join(work, "scan.log")
     try:
-        result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=timeout)
+        with open(log, "w") as file:
+            result = subprocess.run(["vvp", "-n", binary], stdout=file, stderr=subprocess.STDOUT, timeout=timeout)
     except subprocess.TimeoutExpired:
         fail(f"simulation ran past {timeout} s")
-    with open(os.path.join(work, "scan.log"), "w") as file:
-        file.write(result.stdout + result.stderr)
-    lines = result.stdout.splitlines()
-    print("\n".join(line for line in lines if line.startswith("scan:"))[:4000])
+    if result.returncode != 0:
+        fail(f"simulation stopped with status {result.returncode}")
+    with open(log) as file:
+        lines = file.read().splitlines()
+    print("\n".join(line for line in lines if line.startswith("scan:") and "cycle" not in line)[:4000])
     return any(line.startswith("SCAN SIM PASS") for line in lines), lines
 
 
@@ -278,7 +283,7 @@ def main():
     if netlist_path.endswith(".odb"):
         netlist_path = netlist_from_database(netlist_path, work)
 
-    netlist = Netlist(netlist_path, cell_outputs(models))
+    netlist = Netlist(netlist_path, cell_outputs([models, "tb/models/fakeram_256x128.v"]))
     chains, errors = trace(netlist)
     scan_flops, more_errors = check_structure(netlist, chains)
     errors += more_errors

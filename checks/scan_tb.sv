@@ -71,6 +71,10 @@ module scan_tb;
     // bit k enters at rising edge k and leaves the last flop at edge k + LENGTH - 1
     for (int cycle = 0; cycle < PATTERN + longest; cycle++) begin
       @(negedge clk);
+      if (cycle % 1000 == 0) begin
+        $display("scan: cycle %0d of %0d", cycle, PATTERN + longest);
+        $fflush();
+      end
       for (int chain = 0; chain < 8; chain++) begin
         index = cycle - length[chain];
         if (index >= 0 && index < PATTERN) begin

@@ -21,9 +21,9 @@ done
 
 rm -f "$work/xprop.vvp" "$work/xprop.log"
 
-# specify blocks are ignored, so the cells' edge-sensitive paths only draw warnings
+# the kit's SRAM model, whose reads are unknown while it is not enabled; specify blocks are ignored, so the cells' edge-sensitive paths only draw warnings
 iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb checks/xprop_tb.sv $design \
-  build/checks/models/asap7_cells.v > "$work/compile.log" 2>&1
+  build/checks/models/asap7_cells.v build/checks/models/fakeram_256x128.v > "$work/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -s "$work/xprop.vvp" ]; then
   grep -v 'ifnone with an edge-sensitive path' "$work/compile.log" | tail -n 20
