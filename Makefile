@@ -1,4 +1,4 @@
-.PHONY: all synth floorplan place cts route final check-floorplan check-place early clean-flow FORCE
+.PHONY: all synth floorplan place cts route final check-floorplan early picture bumps clean-flow FORCE
 all: place
 
 # implementation flow
@@ -17,17 +17,25 @@ stage_key = mkdir -p $(FLOW_BUILD) && { cat $(2) /dev/null; sha256sum $(3); echo
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 $(FLOW_BUILD)/synth.key: FORCE
-	@$(call stage_key,$@,,design.json $(RTL_FILES) constraints/srsce_func.sdc flow/config.mk flow/synth.tcl)
+	@$(call stage_key,$@,,design.json $(RTL_FILES) flow/config.mk flow/synth.tcl)
 
-$(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/synth.key FORCE
+$(FLOW_BUILD)/netlist.key: $(FLOW_BUILD)/synth.key FORCE
+	@$(call stage_key,$@,$<,constraints/srsce_func.sdc)
+
+$(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/netlist.key FORCE
 	@$(call stage_key,$@,$<,flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
 
 $(FLOW_BUILD)/place.key: $(FLOW_BUILD)/floorplan.key FORCE
 	@$(call stage_key,$@,$<,flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/place_report.tcl)
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/synth.key
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth.key
 	rm -f $(FLOW_RESULTS)/1_*
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# the constraints reach the database here, so a change to them needs no new synthesis
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/netlist.key $(FLOW_RESULTS)/1_2_yosys.v
+	cp constraints/srsce_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.key $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan
@@ -54,6 +62,12 @@ check-floorplan: place
 
 early: place
 	signoff run signoff/srsce.toml --early $(FLOW_RESULTS)/3_place.odb
+
+picture: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture
+
+bumps: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=3_bumps
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -19,10 +19,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the SRAM model is typical only, so its own arcs and checks take 10% each way
+# the SRAM model is typical only, so its arcs take 10% each way and its setup and hold times grow by 10%
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 source /opt/signoff/sdc.tcl

@@ -26,8 +26,35 @@ foreach lib $::env(LIB_FILES) {
     lappend map_libs -liberty $lib
   }
 }
-log_cmd abc -script $abc_script {*}$map_libs {*}$lib_dont_use_args \
-  -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+set abc_command [list abc -script $abc_script {*}$map_libs {*}$lib_dont_use_args \
+  -constr $::env(OBJECTS_DIR)/abc.constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)]
+
+# abc maps one module at a time, so each module goes to a yosys process of its own and all run side by side
+set work $::env(OBJECTS_DIR)/abc_modules
+file delete -force $work
+file mkdir $work
+write_rtlil $work/design.il
+set modules [tee -q -s result.string select -list-mod *]
+set jobs {}
+foreach module $modules {
+  set file [string map {$ _ [ _ ] _ \\ _ . _} $module]
+  set script "read_rtlil $work/design.il; select -module $module; [join $abc_command]; write_rtlil -selected $work/$file.il"
+  lappend jobs [list $module $work/$file.il [open "|$::env(YOSYS_EXE) -q -l $work/$file.log -p [list $script] 2>@1" r]]
+}
+foreach job $jobs {
+  lassign $job module file channel
+  read $channel
+  if {[catch {close $channel} message]} {
+    error "abc on $module failed: $message"
+  }
+}
+foreach job $jobs {
+  lassign $job module file
+  delete $module
+  read_rtlil $file
+}
+hierarchy -top $::env(DESIGN_NAME)
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
