@@ -26,10 +26,23 @@ module srsce_walk (
   logic       row_last;
   logic       group_last;
 
-  assign count_last = (count == length - 10'd1);
+  // limits of a pass, registered, since they change at its start and are first needed a block later
+  logic [9:0] count_final;
+  logic [9:0] count_before_final;
+  logic [2:0] radix_final;
+  logic [7:0] span_final;
+
+  always_ff @(posedge clock) begin
+    count_final <= length - 10'd1;
+    count_before_final <= length - 10'd2;
+    radix_final <= radix - 3'd1;
+    span_final <= span - 8'd1;
+  end
+
+  assign count_last = (count == count_final);
   assign column_last = (column == 2'd3);
-  assign row_last = first ? (row == 3'd3) : (row == radix - 3'd1);
-  assign group_last = (group == span - 8'd1);
+  assign row_last = first ? (row == 3'd3) : (row == radix_final);
+  assign group_last = (group == span_final);
 
   // twiddle exponent j k M, kept as j0 M, k j0 M and k M
   logic [9:0] group_exponent;
@@ -45,7 +58,7 @@ module srsce_walk (
       last <= 1'b0;
     end else if (valid) begin
       valid <= !count_last;
-      last <= (count == length - 10'd2);
+      last <= (count == count_before_final);
     end
   end
 
