@@ -175,22 +175,39 @@ module srsce_lane
     sample_delay[2] <= sample_delay[1];
   end
 
-  // butterfly input value: product, or the tap kept by the window and threshold
+  // butterfly input value: product, or the tap
   logic [31:0] value;
-  logic        keep;
-
-  assign keep = step.in_window & (real_sum[32:0] >= {1'b0, threshold_copy});
 
   always_ff @(posedge lane_clock) begin
-    if (!step.masked) begin
-      value <= product;
-    end else if (keep) begin
+    if (step.masked) begin
       value <= sample_delay[2];
     end else begin
-      value <= '0;
+      value <= product;
     end
     power <= real_sum[31:0];
   end
+
+  // threshold test in two steps: byte compares beside the value, their combination at the line input
+  logic [3:0] byte_greater;
+  logic [3:0] byte_equal;
+  logic       power_overflow;
+  logic       masked;
+  logic       keep;
+
+  always_ff @(posedge lane_clock) begin
+    masked <= step.masked;
+    for (int part = 0; part < 4; part++) begin
+      byte_greater[part] <= real_sum[8*part +: 8] > threshold_copy[8*part +: 8];
+      byte_equal[part] <= real_sum[8*part +: 8] == threshold_copy[8*part +: 8];
+    end
+    power_overflow <= real_sum[32];
+  end
+
+  assign keep = step.in_window & (power_overflow
+                                 | byte_greater[3]
+                                 | (byte_equal[3] & byte_greater[2])
+                                 | (byte_equal[3] & byte_equal[2] & byte_greater[1])
+                                 | (byte_equal[3] & byte_equal[2] & byte_equal[1] & (byte_greater[0] | byte_equal[0])));
 
   // delay line of butterfly inputs; input k of output m is taken where the product of row k has moved to
   localparam int DEPTH = 34;
@@ -199,7 +216,11 @@ module srsce_lane
   logic [31:0] inputs [5];
 
   always_ff @(posedge lane_clock) begin
-    line[1] <= value;
+    if (masked && !keep) begin
+      line[1] <= '0;
+    end else begin
+      line[1] <= value;
+    end
     for (int position = 2; position < DEPTH; position++) begin
       line[position] <= line[position - 1];
     end

@@ -578,9 +578,9 @@ module srsce_seq
     control.entry = element[1].entry;
     control.conjugate = element[1].first & !element[1].inverse;
 
-    // window and threshold mask
+    // tap or product, then the window and threshold mask a cycle later
     control.masked = element[5].first & !element[5].inverse;
-    control.in_window = element[5].in_window;
+    control.in_window = element[6].in_window;
 
     // butterfly inputs from the delay line
     control.tap = tap;
