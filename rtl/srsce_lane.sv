@@ -142,11 +142,20 @@ module srsce_lane
     endcase
   end
 
+  // negated imaginary parts of all four entries, ahead of the entry selection
+  logic [3:0][16:0] negated_imag;
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      negated_imag[position] = -17'($signed(read_word[32*position + 16 +: 16]));
+    end
+  end
+
   always_ff @(posedge lane_clock) begin
     sample <= entry;
     if (step.conjugate) begin
       factor_real <= 17'($signed(entry[15:0]));
-      factor_imag <= -17'($signed(entry[31:16]));
+      factor_imag <= negated_imag[step.entry];
     end else begin
       factor_real <= twiddle_real;
       factor_imag <= twiddle_imag;
