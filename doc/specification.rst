@@ -488,11 +488,12 @@ read.
      - ``srsce_cmul`` output
      - product and real sum (the power in DFT pass 1)
    * - ``s+8``
-     - value register, lane power
-     - product, or the tap kept by window and threshold
+     - value register, lane power, threshold byte compares
+     - product, or the tap in DFT pass 1
    * - ``s+8+p``
-     - delay line position ``p``
-     - the same value, ``p`` from 1 to 33
+     - delay line position ``p``, ``p`` from 1 to 33
+     - the value, or zero for a tap outside the window or below the
+       threshold
 
 The output walk takes the butterflies in the order ``m`` outer and ``j``
 inner. Output ``c`` of a block is selected in cycle ``t+1``, where
