@@ -23,8 +23,10 @@ set corner_tag [dict get {slow SS fast FF} $corner]
 # one corner a session, so that no latency mixes corners
 read_db $database
 set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach liberty [glob $library/asap7sc7p5t_*_{R,L,SL}VT_${corner_tag}_nldm_*.lib*] {
-  read_liberty $liberty
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+    read_liberty $library/asap7sc7p5t_[string map [list % ${flavour}_${corner_tag}_nldm] $group]
+  }
 }
 read_liberty $library/fakeram_256x128.lib
 
