@@ -217,7 +217,7 @@ def check_structure(netlist, chains):
         if wrong:
             errors.append(f"chain {chain} has flops on {wrong}, expected {CHAIN_CLOCKS[chain]}")
         enables = collections.Counter(backward(netlist, netlist.pins[name].get("SE"), False) for name in flops)
-        if set(enables) != {"scan_en"}:
+        if flops and set(enables) != {"scan_en"}:
             errors.append(f"chain {chain} has scan enables from {dict(enables)}")
     return scan_flops, errors
 
