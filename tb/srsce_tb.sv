@@ -45,9 +45,11 @@ module srsce_tb;
   localparam int E_RADIX5 = 33;
   localparam int G_TAIL = 34;
 
-  // reset effects reach the ports through registers, so port checks start this many csr_clk cycles into a reset
-  localparam int CORE_RESET_GRACE = 4;
+  // reset effects reach the ports through registers, so host port checks start this many csr_clk cycles into a reset
   localparam int CSR_RESET_GRACE = 2;
+
+  // clk edges from the csr_clk edge that samples rst_n to the edge that quiets or frees the stream ports
+  localparam int CORE_RESET_EDGES = 3;
 
   real period_ns = 0.904224;
   logic clk = 1'b0;
@@ -266,6 +268,7 @@ module srsce_tb;
       return;
     end
 
+    outputs_unchecked = 1'b0;
     $display("case %s occasion %0d: N %0d, U %0d, threshold %0d then %0d, coefficients %0s", name, occasion,
              length, users, config_word[15][31:0], config_word[16][31:0], config_word[19][0] ? "written" : "kept");
   endfunction
@@ -279,6 +282,7 @@ module srsce_tb;
   longint in_time [IN_BEATS_MAX];
   bit monitors_on = 1'b0;
   bit core_reset_check = 1'b0;
+  int core_reset_tail = 0;
 
   always @(posedge clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
@@ -311,8 +315,11 @@ module srsce_tb;
       end
     end
 
-    if (monitors_on && core_reset_check && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+    if (monitors_on && (core_reset_check || core_reset_tail > 0) && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
       fail($sformatf("s_axis_tready %b and m_axis_tvalid %b during the clk domain reset", s_axis_tready, m_axis_tvalid));
+    end
+    if (core_reset_tail > 0) begin
+      core_reset_tail = core_reset_tail - 1;
     end
   end
 
@@ -329,6 +336,8 @@ module srsce_tb;
   int long_stall_cycles = 0;
   int stall_left = 0;
   bit abandon_outputs = 1'b0;
+  bit outputs_unchecked = 1'b0;
+  logic [18:0] first_out_tags = '0;
   bit out_held = 1'b0;
   logic [274:0] out_held_beat = '0;
   real last_out_ns = 0.0;
@@ -360,15 +369,20 @@ module srsce_tb;
 
   always @(posedge clk) begin
     if (monitors_on) begin
-      if (out_held && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== out_held_beat)) begin
+      if (out_held && !core_reset_check && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tuser, m_axis_tdata} !== out_held_beat)) begin
         fail("output beat withdrawn or changed while m_axis_tready was low");
       end
       if (m_axis_tvalid && m_axis_tready) begin
         if (out_pos >= out_count) begin
           fail($sformatf("unexpected output beat, tuser %h tlast %b", m_axis_tuser, m_axis_tlast));
         end else begin
-          compare_beat(out_pos);
-          if (out_pos % group_beats == 0) begin
+          if (!outputs_unchecked) begin
+            compare_beat(out_pos);
+          end
+          if (out_pos == 0) begin
+            first_out_tags = {m_axis_tlast, m_axis_tuser};
+          end
+          if (out_pos % group_beats == 0 && out_pos / group_beats < GROUPS) begin
             out_group_time[out_pos / group_beats] = cycle;
           end
           if (stall_offset >= 0 && out_pos % user_beats == stall_offset) begin
@@ -473,6 +487,7 @@ module srsce_tb;
   bit host_read_done = 1'b0;
   bit host_release_core = 1'b0;
   bit host_release_csr = 1'b0;
+  int host_release_ahead = 0;
   int host_reset_after = 0;
   logic [12:0] host_write_address = '0;
   logic [31:0] host_write_data = '0;
@@ -542,6 +557,7 @@ module srsce_tb;
       if (host_release_core) begin
         rst_n <= 1'b1;
         core_reset_check = 1'b0;
+        core_reset_tail = 2 * CORE_RESET_EDGES - 1;
       end
       if (host_release_csr) begin
         csr_rst_n <= 1'b1;
@@ -569,6 +585,13 @@ module srsce_tb;
   task automatic host_transfer(input bit do_write, input logic [12:0] write_address, input logic [31:0] write_data,
                                input logic [3:0] write_strobe, input bit do_read, input logic [12:0] read_address);
     @(negedge csr_clk);
+    if (host_release_ahead > 0) begin
+      rst_n = 1'b1;
+      core_reset_check = 1'b0;
+      core_reset_tail = CORE_RESET_EDGES + 1;
+      repeat (host_release_ahead - 1) @(negedge csr_clk);
+      host_release_ahead = 0;
+    end
     host_do_write = do_write;
     host_write_address = write_address;
     host_write_data = write_data;
@@ -782,6 +805,41 @@ module srsce_tb;
     end
   endfunction
 
+  // group 0 of an occasion of one user from generated samples; its outputs are timed, not compared
+  function automatic void group_stimulus(input int points);
+    length = points;
+    users = 1;
+    in_beats = points;
+    out_beats = OUT_BEATS_MAX;
+    user_beats = points / 2;
+    group_beats = points / 2;
+    outputs_unchecked = 1'b1;
+    for (int beat = 0; beat < points; beat++) begin
+      test_random = scramble(test_random);
+      in_beat[beat] = '0;
+      in_beat[beat][127:0] = {4{test_random}};
+      in_beat[beat][131:128] = 4'(beat / (points / 4));
+      in_beat[beat][132] = beat == 0;
+      in_beat[beat][136] = beat == points - 1;
+      in_gap[beat] = 0;
+    end
+  endfunction
+
+  function automatic void check_first_latency();
+    int expected;
+    longint latency;
+    expected = spec_latency(length);
+    latency = group_latency(0);
+    $display("%0d points: group 0 latency %0d cycles", length, latency);
+    if (expected < 0 || latency != longint'(expected)) begin
+      fail($sformatf("%0d points: group 0 latency %0d, specification %0d", length, latency, expected));
+    end
+    if (first_out_tags !== 19'd0) begin
+      fail($sformatf("%0d points: first output beat tlast %b tuser %h, expected subcarrier 0 of user 0 and antenna 0",
+                     length, first_out_tags[18], first_out_tags[17:0]));
+    end
+  endfunction
+
   function automatic void check_group_interval();
     longint interval;
     longint next;
@@ -830,6 +888,8 @@ module srsce_tb;
   localparam int STEP_POLL_BUSY = 21;
   localparam int STEP_LATENCY = 22;
   localparam int STEP_GROUP_INTERVAL = 23;
+  localparam int STEP_GROUP_STIMULUS = 24;
+  localparam int STEP_FIRST_LATENCY = 25;
 
   localparam int KNOB_READY = 0;
   localparam int KNOB_GAPS = 1;
@@ -915,12 +975,16 @@ module srsce_tb;
       add(STEP_READ, word, entry, ALL, OKAY, FROM_COEF, what);
     endfunction
 
-    // simultaneous write and read, optionally in the first cycle after a reset
+    // simultaneous write and read, optionally in the first (release_core 1), second (2) or third (3) csr_clk cycle
+    // after rst_n is released, or in the first cycle after csr_rst_n is released
     static function void both_step(input longint write_address, input longint write_data, input longint read_address,
                                       input longint read_value, input longint write_response, input longint read_response,
                                       input longint release_core, input longint release_csr, input string what);
+      longint ahead;
+      ahead = release_core > 1 ? release_core - 1 : 0;
       add(STEP_BOTH, write_address, write_data, read_address, read_value,
-          write_response | (read_response << 2) | (release_core << 4) | (release_csr << 5), what);
+          write_response | (read_response << 2) | (longint'(release_core == 1) << 4) | (release_csr << 5) | (ahead << 6),
+          what);
     endfunction
 
     static function void wait_idle(input string what);
@@ -1016,7 +1080,8 @@ module srsce_tb;
     endfunction
 
     static function void test_latency();
-      set_knob(KNOB_WATCHDOG, 200000);
+      int sweep [$];
+      set_knob(KNOB_WATCHDOG, 320000);
       load("lat192", 0);
       add(STEP_INPUT_GAPS, 1, 0, 0, 0, 0, "");
       program_occasion(1'b1, 1'b1);
@@ -1030,6 +1095,48 @@ module srsce_tb;
       start();
       end_occasion(0, "lat480");
       add(STEP_LATENCY, 1, 0, 0, 0, 0, "lat480");
+
+      // group 0 latency of the remaining lengths, each occasion abandoned by a clk domain reset after its first beat
+      sweep = '{12, 24, 36, 48, 60, 72, 96, 108, 120, 144, 180, 216, 240, 288, 300, 324, 360, 384, 432, 540, 576, 600,
+                648, 720};
+      foreach (sweep[index]) begin
+        write_ok(ADDR_CTRL, 0);
+        wait_idle("before a length of the sweep");
+        write_ok(ADDR_LENGTH, sweep[index]);
+        write_ok(ADDR_USERS, 1);
+        write_ok(ADDR_CTRL, 1);
+        add(STEP_GROUP_STIMULUS, sweep[index], 0, 0, 0, 0, "");
+        start();
+        wait_outputs(0, 0, 1, $sformatf("first output beat at %0d points", sweep[index]));
+        add(STEP_FIRST_LATENCY, 0, 0, 0, 0, 0, "");
+
+        // the output fifo fills, so that m_axis_tvalid stays high until the reset reaches it
+        set_knob(KNOB_READY, 0);
+        wait_clk(24);
+
+        // coefficient accesses in the first, second and third csr_clk cycle after the reset
+        case (index % 3)
+          0: begin
+            core_reset_enter("sweep reset while enabled");
+            both_step(coef_entry_address(40, 1), 32'h0bad_0001, ADDR_ID, ID_VALUE, SLVERR, OKAY, 1, 0,
+                      "coefficient write and ID read in the first cycle after the clk domain reset");
+          end
+          1: begin
+            core_reset_enter("sweep reset while enabled");
+            both_step(coef_entry_address(40, 2), 32'h0bad_0002, coef_entry_address(40, 2), 0, SLVERR, SLVERR, 2, 0,
+                      "coefficient write and read in the second cycle after the clk domain reset");
+          end
+          default: begin
+            write_ok(ADDR_CTRL, 0);
+            core_reset_enter("sweep reset while disabled");
+            both_step(coef_entry_address(250, 3), 32'h1357_9bdf, coef_entry_address(250, 3), 32'h1357_9bdf, OKAY, OKAY,
+                      3, 0, "coefficient write and read in the third cycle after the clk domain reset");
+            read_coef(40, 1, "coefficient entry kept through a write refused after the reset");
+            read_coef(40, 2, "coefficient entry kept through a write refused after the reset");
+          end
+        endcase
+        set_knob(KNOB_READY, 100);
+      end
     endfunction
 
     static function void test_reset_core();
@@ -1393,6 +1500,7 @@ module srsce_tb;
       STEP_BOTH: begin
         host_release_core = e[4];
         host_release_csr = e[5];
+        host_release_ahead = int'(e[7:6]);
         host_transfer(1'b1, 13'(a), 32'(b), 4'hf, 1'b1, 13'(c));
         check_write(e & 3, text);
         check_read((e >> 2) & 3, 32'(d), 32'hffff_ffff, text);
@@ -1478,9 +1586,12 @@ module srsce_tb;
       STEP_CORE_ASSERT: begin
         @(negedge csr_clk);
         rst_n = 1'b0;
-        repeat (CORE_RESET_GRACE) @(negedge csr_clk);
+        @(posedge csr_clk);
+        repeat (CORE_RESET_EDGES) @(posedge clk);
+        @(negedge clk);
         core_reset_check = 1'b1;
         abandon_outputs = 1'b1;
+        repeat (2) @(negedge csr_clk);
       end
       STEP_CSR_ASSERT: begin
         host_reset_after = 3;
@@ -1512,6 +1623,12 @@ module srsce_tb;
       end
       STEP_GROUP_INTERVAL: begin
         check_group_interval();
+      end
+      STEP_GROUP_STIMULUS: begin
+        group_stimulus(int'(a));
+      end
+      STEP_FIRST_LATENCY: begin
+        check_first_latency();
       end
       default: stop($sformatf("unknown step %0d", Program::step_kind[index]));
     endcase
