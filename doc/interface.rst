@@ -295,6 +295,33 @@ The coefficient memory holds the conjugated base sequence ``B[n]`` at entries
 ``sin`` in bits 31:16 for ``t = 0`` to ``N/4 - 1``. Words 240 to 255 are not
 used by the processing.
 
+Reset timing
+------------
+
+``rst_n`` is sampled at rising edges of ``csr_clk``, which are also edges of
+``clk``, and reaches the ``clk`` domain through one ``csr_clk`` register and two
+``clk`` registers. The stream ports follow it by three ``clk`` edges. Edge
+``A`` below is the first ``csr_clk`` edge that samples ``rst_n`` low, and edge
+``R`` the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - port or access
+     - behaviour
+   * - ``s_axis_tready``, ``m_axis_tvalid``
+     - low after the third ``clk`` edge after ``A``, and at least until the
+       third ``clk`` edge after ``R``
+   * - coefficient memory access whose address or data transfer completes at
+       ``R`` or at the next ``csr_clk`` edge
+     - SLVERR, not performed
+   * - coefficient memory access that completes at a later edge
+     - performed when ``ENABLE`` is 0 and ``IDLE`` is 1
+
+The first ``csr_clk`` cycle after the reset, in the specification's sense, is
+the cycle that ends at ``R``.
+
 Outcomes where requests meet
 ----------------------------
 
