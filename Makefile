@@ -1,4 +1,4 @@
-.PHONY: all synth floorplan place cts route final check-floorplan early picture bumps clean-flow FORCE
+.PHONY: all synth floorplan place cts route final check-place check-floorplan early picture bumps clean-flow FORCE
 all: place
 
 # implementation flow
@@ -45,8 +45,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_BUILD)/place.key $(FLOW_RESULTS)/2_floorplan
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(FLOW_RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_place
+place: check-place
 
 # later stages, not yet run in CI
 cts: place
@@ -57,16 +56,19 @@ final: route
 	$(ORFS) do-finish
 
 # checks of the placed design
-check-floorplan: place
+check-place: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check_place
+
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan
 
-early: place
+early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/srsce.toml --early $(FLOW_RESULTS)/3_place.odb
 
-picture: place
+picture: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture
 
-bumps: place
+bumps: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=3_bumps
 
 clean-flow:

@@ -64,7 +64,9 @@ set_input_delay {*}$csr_clk_outside -max 900 [get_ports {scan_in[7]}]
 set_input_delay {*}$csr_clk_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$csr_clk_outside -max 900 [get_ports {scan_out[7]}]
 set_output_delay {*}$csr_clk_outside -min 0 [get_ports {scan_out[7]}]
-# with scan_en low a scan input reaches only scan pins that the flops ignore, so it starts no functional path
-set_false_path -from [get_ports {scan_in[*]}]
+# with scan_en low a scan input reaches only scan pins that the flops ignore, so two cycles keep those pins timed
+set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
+# the hold check of those scan pins stays on the launching edge
+set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
 # a scan output only repeats the last flop of its chain and is read by the tester in shift mode, where it is timed
 set_false_path -to [get_ports {scan_out[*]}]

@@ -69,6 +69,7 @@ set names {}
 foreach entry $macros {
   set inst [lindex $entry 1]
   regsub -all {\\} [$inst getName] {} name
+  regsub -all {/} $name {.} name
   regexp {(lanes\[\d+\]\.u_lane.u_(?:work|tap)|u_coef|u_power)} $name -> short
   lappend names $short
   if {[[$inst getBBox] yMin] != [$core yMin]} {
@@ -77,7 +78,7 @@ foreach entry $macros {
 }
 set expected {lanes[0].u_lane.u_work lanes[0].u_lane.u_tap lanes[1].u_lane.u_work lanes[1].u_lane.u_tap u_coef u_power
   lanes[2].u_lane.u_work lanes[2].u_lane.u_tap lanes[3].u_lane.u_work lanes[3].u_lane.u_tap}
-if {$names ne $expected} {
+if {[join $names] ne [join $expected]} {
   fail "macro order west to east is $names"
 }
 for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
@@ -92,7 +93,7 @@ for {set pair 0} {$pair < [llength $macros] / 2} {incr pair} {
   }
   foreach inst [list $west $east] side {east west} {
     set box [$inst getBBox]
-    set pin_x [expr {[[$inst findITerm clk] getBBox] xMin}]
+    set pin_x [[[$inst findITerm clk] getBBox] xMin]
     set distance [expr {$side eq "east" ? [$box xMax] - $pin_x : $pin_x - [$box xMin]}]
     if {$distance > 1000} {
       fail "[$inst getName] does not face its pins $side"
@@ -157,29 +158,74 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set chained 0
-for {set chain 0} {$chain < 8} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set end [$block findBTerm "scan_out\[$chain\]"]
-  set length 0
-  set clocks {}
-  while {$net ne "NULL" && [lsearch [$net getBTerms] $end] < 0} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$iterm getInst] getMaster] getName]]} {
-        set flop [$iterm getInst]
-        set next [[$flop findITerm QN] getNet]
-        incr length
-        break
-      }
-    }
-    set net $next
-    if {$length > $scan_flops} {
-      break
+proc clock_port {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_port [$iterm getInst] [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "CLK" : "A"}]]
     }
   }
-  if {$net eq "NULL" || $length == 0} {
-    fail "scan chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+  return ""
+}
+
+# scan pins and ports that a net reaches, through any buffers that repair has put on it
+proc scan_sinks {net} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    lappend sinks [list port [$bterm getName]]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+      lappend sinks [list flop $inst]
+    } elseif {[$iterm isInputSignal] && [string match BUF* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend sinks {*}[scan_sinks $out]
+      }
+    }
+  }
+  return $sinks
+}
+
+set chained 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set clock [expr {$chain == 7 ? "csr_clk" : "clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set end "scan_out\[$chain\]"
+  set length 0
+  set reached 0
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    set next "NULL"
+    foreach sink [scan_sinks $net] {
+      lassign $sink kind object
+      if {$kind eq "port"} {
+        if {$object eq $end} {
+          set reached 1
+        }
+      } else {
+        set flop $object
+        if {[clock_port $flop CLK] ne $clock} {
+          fail "[$flop getName] on chain $chain is not clocked by $clock"
+        }
+        set next [[$flop findITerm QN] getNet]
+        incr length
+      }
+    }
+    if {$reached} {
+      break
+    }
+    set net $next
+  }
+  if {!$reached || $length == 0} {
+    fail "scan chain $chain does not run from scan_in\[$chain\] to $end"
   }
   puts "scan chain $chain: $length flops"
   incr chained $length

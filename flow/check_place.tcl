@@ -76,9 +76,8 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 10} {
   lappend failures "[llength $macros] macros where 10 are planned"
 }
-set illegal [check_placement -verbose]
-if {$illegal} {
-  lappend failures "$illegal placement violations"
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "placement: $message"
 }
 
 # every supply pin on its net, every supply net on the grid

@@ -5,6 +5,8 @@ export PLATFORM = asap7
 export DESIGN_NAME = srsce
 export DESIGN_NICKNAME = srsce
 
+export SKIP_REPORT_METRICS = 1
+
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))")
@@ -45,9 +47,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
-# clock tree and routing
+# clock tree, routing and final report
+export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -1,3 +1,6 @@
+# cells that repair added join the supply nets
+global_connect
+
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
 set channel [open $report w]
