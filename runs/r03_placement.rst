@@ -68,6 +68,15 @@ with ``FAIL MAX_ROUTING_LAYER overridden to M9``.
 * 25,568 supply pins off their nets: the cells that repair added had not been connected. The placement
   hook now runs ``global_connect`` before the database is written.
 
+With the committed constraints (multicycle on the scan inputs) and ``SDC_FILE`` pointed at
+``tests/cases/flow_unmatched.sdc``, which names a register that does not exist, the check reported
+``FAIL constraint matches nothing: get_pins u_missing_register/D`` besides the supply pins above.
+
+``signoff run signoff/srsce.toml --early`` on this database with the committed constraints gave SIGNOFF
+PARTIAL with lock, placement (taps, 119,778 of 119,778 cells judged), exceptions, constrained and sdc
+passed. It notes that the two multicycle paths on the scan inputs need the project's own proof: with
+``scan_en`` low the scan flip-flop selects D, so nothing on SI reaches Q.
+
 Run time
 --------
 
