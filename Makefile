@@ -73,3 +73,34 @@ bumps: $(FLOW_RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# model, unit benches and sign-off of the function
+
+CASES := workload stall240 lat192 lat480 occasions radix small48
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test model cases units bench signoff-function early-ci
+
+model:
+	python3 model/check_model.py
+	for c in $(CASES); do python3 model/replay_case.py tests/cases/$$c || exit 1; done
+
+cases:
+	python3 model/make_cases.py
+
+units:
+	tests/units/run.sh
+
+bench:
+	signoff run signoff/srsce.toml --only lock,design,bench --out build/signoff/bench
+
+signoff-function:
+	signoff run signoff/srsce.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early-ci: check-place
+	signoff run signoff/srsce.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# the command that the continuous integration runs
+test: model units signoff-function check-floorplan early-ci
+
+include checks/checks.mk
