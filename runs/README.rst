@@ -52,3 +52,20 @@ estimate.
      - 119,778
      - 30,651 with macros
      - r03_placement.rst
+   * - 4
+     - revision of 23:59 (lane and sequencer edits)
+     - detailed placement, ``make place`` from a clean synthesis, checks passed
+     - -47.5
+     - -8,378
+     - -16.9
+     -
+     -
+     - see check log
+     - 30,760 with macros
+     - this table
+
+Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
+8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair
+(-199.7 ps) ran from ``u_power_unit.outside_entry[0]`` through a fanout of 41 and a 40-bit ripple carry to
+``u_power_unit.total[38]``; after repair the worst is again a lane's ``u_butterfly.gain_1`` register. The
+floorplan check passed: core 351.1 x 159.3 um, 55.0% utilization, eight chains.
