@@ -79,8 +79,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/srsce_func.sdc",
-      "constraints/srsce_shift.sdc"
+      "constraints/srsce_func.sdc"
     ]
   },
   "goal": {
