@@ -747,3 +747,114 @@ previous occasion's calculation has finished, and holds for the occasion.
 and by one ``clk`` register for each unit. ``csr_rst_n`` is registered by one
 ``csr_clk`` register. Only control registers are reset. Banks, COEF, POWER and
 the datapath keep their contents.
+
+Physical design
+---------------
+
+Floorplan
+~~~~~~~~~
+
+The tile is one flat hard macro. The core is sized from the synthesized
+netlist for 54% utilization, standard cells and SRAMs over the core area, at
+an aspect ratio of 2.2:1 with the long side east-west. Placement run 4 of the
+flow (``runs/``) gives the sizes below.
+
+.. list-table:: Core size
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard-cell area
+     - 16,715 um2
+   * - SRAM area, ten macros of 16.72 x 84.0 um
+     - 14,045 um2
+   * - core area at 54%, ``(16,715 + 14,045) / 0.54``
+     - 56,960 um2
+   * - core width and height at 2.2:1
+     - 351.1 x 159.3 um
+   * - die, with a 2 um margin
+     - 355.1 x 163.3 um
+
+The ten SRAMs stand in one row along the south core edge, in five facing
+pairs from west to east: lane 0 (W0, T0), lane 1 (W1, T1), the shared pair
+(COEF, POWER), lane 2 and lane 3. The SRAM's pins all lie on one side, on M4,
+so the west macro of each pair is mirrored (MY) and both macros of a pair face
+their pins into the channel between them, where the lane's own registers sit.
+Pairs stand back to back 6 um apart, under a hard placement blockage, because
+rows that short get no tap. The channel width is what the core width leaves,
+``(351.1 - 10 x 16.72 - 4 x 6) / 5``, or 31.8 um on the site grid. The band of
+75 um above the row holds the sequencer and power unit over the shared pair,
+each lane's remaining logic over its pair, the CSR along the north edge, the
+input stream at the west end and the output stream at the east end. The
+scripts in ``flow/`` find every macro by its instance name, never by
+coordinates.
+
+Pins
+~~~~
+
+The input stream's 136 pins lie on the west edge and the output stream's 277
+pins on the east edge, both above the macro row, on M4 with at least two
+tracks between pins. AXI4-Lite, clocks, resets and scan lie on the north edge
+on M5. Every input is registered next to its pin and every output comes from a
+flip-flop, which leaves 515 ps (west), 425 ps (east) and 880 ps (north) of the
+cycle inside the tile.
+
+Power grid
+~~~~~~~~~~
+
+Standard-cell rails run on M1 and M2 at the 0.54 um row pitch, with straps on
+M5 and M6 every 5.4 um and a mesh on M7 (10.8 um), M8 (25 um) and M9 (50 um).
+M8 and M9 carry only power, and the M9 straps are the tile's supply pins,
+VDD and VSS 25 um apart. The SRAMs are strapped on M5 over their M4 supply
+pins. The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 um and
+0.114 um, because the default arrays break the spacing rules. For static IR
+drop each rail is fed at bumps 50 um apart, VDD and VSS offset by 25 um, as
+source points on the M9 straps under a 16 um pad, with 4 mW in each SRAM. The
+limit is 3% per rail.
+
+Clocks
+~~~~~~
+
+``clk`` and ``csr_clk`` enter on the north edge. The ``clk`` tree runs a
+trunk to the shared pair and branches to the seven clock gates (one per lane,
+the sequencer, COEF and POWER) and to the free registers, and the gated
+branches are balanced to the free registers within 30 ps. The SRAM clock pins
+are clocked 60 to 80 ps ahead of the lane registers, so that the SRAM's hold
+time of 50 ps (55 ps with the 10% derate of its typical-only model) is met
+without delay cells on its 1,370 inputs. The ``csr_clk`` tree serves the north
+band and is balanced to the insertion delay of the ``clk`` tree, so that the
+timed single-cycle paths between the two clocks see the same edges.
+
+Scan
+~~~~
+
+Every flip-flop is an ``SDFHx1`` scan flip-flop, which has only QN, so each
+chain inverts. Eight chains are stitched by placement: chains 0 to 6 on
+``clk``, 2,212 or 2,213 flip-flops each, and chain 7 on ``csr_clk`` with 427.
+Each chain starts and ends at the north edge. The clock gates take
+``scan_en`` on their test enable, so every gated register shifts.
+
+Constraints
+~~~~~~~~~~~
+
+The functional mode ``func`` times ``clk`` at 904.224 ps and ``csr_clk`` at
+1,808.448 ps, and the shift mode ``shift`` times both at 5 ns, each with the
+port budgets of the requirements counted from the mean clock arrival at the
+registers, 27 ps of setup and 8 ps of hold uncertainty and 5% derates.
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``. The two clocks are
+timed together. The functional mode has two exceptions.
+
+.. list-table:: Exceptions in the functional mode
+   :header-rows: 1
+
+   * - exception
+     - reason
+   * - ``scan_in`` to every register, two cycles for setup
+     - With ``scan_en`` at 0 every scan flip-flop takes D, so a scan input
+       reaches no register's next state. The equivalence check of the final
+       netlist against the synthesized one, with ``scan_en`` held at 0, proves
+       it. The path stays timed, because an unconstrained SI pin would hide a
+       missing constraint.
+   * - ``scan_out``, false
+     - A scan output repeats the last flip-flop of its chain and is read only
+       in the shift mode, where it is timed.
