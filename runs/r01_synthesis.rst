@@ -54,3 +54,14 @@ netlist: it adds three gates and takes the enable off 66 of the 100 word-level e
 outside the gated branches. The flow does not run it. The saving is small, since the datapath already sits
 on the run gates, and each new gate would add a gated branch on the free part of the tree for the clock
 tree builder to balance.
+
+Lane count
+----------
+
+The requirements accept three or four lanes after this synthesis, with throughput in proportion. Four
+lanes give 114,731 cells. Three would remove one lane of about 21,000 cells and leave about 94,000, still
+near twice the planned 50,000, while the output beat (two subcarriers of four antennas), the group of four
+antennas and the occasion of four groups are all built on four lanes. ``LANES`` stays at 4, and the count
+is reported against 50,000 in the README. The lane arithmetic was reworked instead: the complex
+multiplier with three products (6,465 to 4,573 cells in unit synthesis) and the butterfly as one
+carry-save sum with fixed constants (13,645 to 8,410 cells).
