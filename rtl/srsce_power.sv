@@ -32,18 +32,13 @@ module srsce_power
     IDLE,
     DRAIN,
     SCAN,
+    CARRY,
     DIVIDE,
     SCALE,
-    SATURATE
+    FINISH
   } state_t;
 
   state_t state;
-
-  function automatic logic [31:0] add_saturate(input logic [31:0] left, input logic [31:0] right);
-    logic [32:0] total;
-    total = {1'b0, left} + {1'b0, right};
-    return total[32] ? 32'hffff_ffff : total[31:0];
-  endfunction
 
   // accumulation stage 1: lane powers as they arrive
   logic             input_valid;
@@ -67,56 +62,114 @@ module srsce_power
     end
   end
 
-  // accumulation stage 2: sum over lanes
+  // accumulation stage 2: lane pairs
+  logic             pair_valid;
+  logic             pair_final;
+  logic [9:0]       pair_index;
+  logic             pair_first;
+  logic [1:0][32:0] pair_power;
+
+  always_ff @(posedge clock) begin
+    pair_index <= input_index;
+    pair_first <= input_first;
+    pair_power[0] <= 33'(input_power[0]) + 33'(input_power[1]);
+    pair_power[1] <= 33'(input_power[2]) + 33'(input_power[3]);
+    if (reset) begin
+      pair_valid <= 1'b0;
+      pair_final <= 1'b0;
+    end else begin
+      pair_valid <= input_valid;
+      pair_final <= input_final;
+    end
+  end
+
+  // accumulation stage 3: sum over lanes
   logic        sum_valid;
   logic        sum_final;
   logic [9:0]  sum_index;
   logic        sum_first;
-  logic [31:0] sum_power;
-  logic [33:0] lane_total;
-
-  assign lane_total = 34'(input_power[0]) + 34'(input_power[1]) + 34'(input_power[2]) + 34'(input_power[3]);
+  logic [33:0] sum_power;
 
   always_ff @(posedge clock) begin
-    sum_index <= input_index;
-    sum_first <= input_first;
-    sum_power <= (lane_total[33:32] != 2'd0) ? 32'hffff_ffff : lane_total[31:0];
+    sum_index <= pair_index;
+    sum_first <= pair_first;
+    sum_power <= 34'(pair_power[0]) + 34'(pair_power[1]);
     if (reset) begin
       sum_valid <= 1'b0;
       sum_final <= 1'b0;
     end else begin
-      sum_valid <= input_valid;
-      sum_final <= input_final;
+      sum_valid <= pair_valid;
+      sum_final <= pair_final;
     end
   end
 
-  // accumulation stage 3: gather a word, read the old word on its first entry, write on its last
-  logic [2:0][31:0] gathered;
+  // accumulation stage 4: saturation, old entry arrives
+  logic        entry_valid;
+  logic        entry_final;
+  logic [9:0]  entry_index;
+  logic        entry_first;
+  logic [31:0] entry_power;
+
+  always_ff @(posedge clock) begin
+    entry_index <= sum_index;
+    entry_first <= sum_first;
+    entry_power <= (sum_power[33:32] != 2'd0) ? 32'hffff_ffff : sum_power[31:0];
+    if (reset) begin
+      entry_valid <= 1'b0;
+      entry_final <= 1'b0;
+    end else begin
+      entry_valid <= sum_valid;
+      entry_final <= sum_final;
+    end
+  end
+
+  // old word, consumed one entry at a time
+  // A word is read when its first entry is in stage 1. It arrives after the last entry of the word before
+  // has used its own entry in stage 4 and before its first entry gets there. The scan keeps the same order.
   logic [3:0][31:0] old_word;
-  logic [3:0][31:0] new_word;
   logic             read_returning;
+  logic             outside_valid;
+
+  always_ff @(posedge clock) begin
+    if (read_returning) begin
+      old_word <= power_read_data;
+    end else if (entry_valid || outside_valid) begin
+      old_word <= {32'd0, old_word[3:1]};
+    end
+  end
+
+  // accumulation stage 5: new entry
+  logic        merge_valid;
+  logic        merge_final;
+  logic [9:0]  merge_index;
+  logic [32:0] merge_power;
+  logic [31:0] merge_entry;
+
+  always_ff @(posedge clock) begin
+    merge_index <= entry_index;
+    merge_power <= 33'(entry_first ? 32'd0 : old_word[0]) + 33'(entry_power);
+    if (reset) begin
+      merge_valid <= 1'b0;
+      merge_final <= 1'b0;
+    end else begin
+      merge_valid <= entry_valid;
+      merge_final <= entry_final;
+    end
+  end
+
+  assign merge_entry = merge_power[32] ? 32'hffff_ffff : merge_power[31:0];
+
+  // gather a word and write it on its last entry
+  logic [2:0][31:0] gathered;
   logic             word_read;
   logic             word_write;
 
-  assign word_read = sum_valid & (sum_index[1:0] == 2'd0) & !sum_first;
-  assign word_write = sum_valid & (sum_index[1:0] == 2'd3);
-
-  always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (entry == 3) begin
-        new_word[entry] = sum_first ? sum_power : add_saturate(old_word[entry], sum_power);
-      end else begin
-        new_word[entry] = sum_first ? gathered[entry] : add_saturate(old_word[entry], gathered[entry]);
-      end
-    end
-  end
+  assign word_read = input_valid & (input_index[1:0] == 2'd0) & !input_first;
+  assign word_write = merge_valid & (merge_index[1:0] == 2'd3);
 
   always_ff @(posedge clock) begin
-    if (sum_valid && sum_index[1:0] != 2'd3) begin
-      gathered[sum_index[1:0]] <= sum_power;
-    end
-    if (read_returning) begin
-      old_word <= power_read_data;
+    if (merge_valid && merge_index[1:0] != 2'd3) begin
+      gathered[merge_index[1:0]] <= merge_entry;
     end
   end
 
@@ -149,8 +202,7 @@ module srsce_power
     end
   end
 
-  assign scan_clear = (state == DRAIN) & sum_final;
-  assign scan_last_user = (scan_user + 4'd1 >= occasion_users);
+  assign scan_clear = (state == DRAIN) & merge_final;
   assign scan_step = scan_issue & scan_last_user;
 
   srsce_digit_reverse u_scan_order (
@@ -169,14 +221,14 @@ module srsce_power
     if (reset) begin
       scan_issue <= 1'b0;
       scan_user <= '0;
-    end else if (scan_clear) begin
-      scan_issue <= 1'b1;
+      scan_last_user <= 1'b0;
+    end else if (scan_clear || (scan_issue && scan_last_user)) begin
+      scan_issue <= scan_clear | !scan_wrap;
       scan_user <= '0;
+      scan_last_user <= (occasion_users == 4'd1);
     end else if (scan_issue) begin
-      scan_user <= scan_last_user ? 4'd0 : scan_user + 4'd1;
-      if (scan_last_user && scan_wrap) begin
-        scan_issue <= 1'b0;
-      end
+      scan_user <= scan_user + 4'd1;
+      scan_last_user <= (scan_user + 4'd2 == occasion_users);
     end
   end
 
@@ -185,7 +237,6 @@ module srsce_power
   logic              check_first_user;
   logic              check_last_user;
   logic              check_final;
-  logic [1:0]        check_entry;
   logic signed [11:0] check_distance;
   logic [9:0]        check_width;
 
@@ -193,7 +244,6 @@ module srsce_power
     check_first_user <= (scan_user == 4'd0);
     check_last_user <= scan_last_user;
     check_final <= scan_last_user & scan_wrap;
-    check_entry <= scan_position[1:0];
     check_distance <= $signed({2'b00, scan_tap}) - $signed({2'b00, occasion_start[scan_user]});
     check_width <= occasion_width[scan_user];
     if (reset) begin
@@ -208,7 +258,6 @@ module srsce_power
   logic               inside_first_user;
   logic               inside_last_user;
   logic               inside_final;
-  logic [1:0]         inside_entry;
   logic               inside_window;
   logic signed [11:0] distance;
 
@@ -218,7 +267,6 @@ module srsce_power
     inside_first_user <= check_first_user;
     inside_last_user <= check_last_user;
     inside_final <= check_final;
-    inside_entry <= check_entry;
     inside_window <= !distance[11] && (distance < $signed({2'b00, check_width}));
     if (reset) begin
       inside_valid <= 1'b0;
@@ -228,15 +276,12 @@ module srsce_power
   end
 
   // scan stage 3: outside every window
-  logic       outside_valid;
   logic       outside_final;
-  logic [1:0] outside_entry;
   logic       outside;
 
   always_ff @(posedge clock) begin
     if (inside_valid) begin
       outside <= (inside_first_user | outside) & !inside_window;
-      outside_entry <= inside_entry;
     end
     if (reset) begin
       outside_valid <= 1'b0;
@@ -248,17 +293,26 @@ module srsce_power
   end
 
   // scan stage 4: sum and count, divide, scale
+  // The sum A is kept in two halves, and the carry out of the low half joins the high half one cycle later.
   logic [41:0] total;
+  logic        total_carry;
+  logic [31:0] addend;
+  logic [21:0] low_sum;
+  logic [20:0] total_high;
   logic [9:0]  count;
   logic [9:0]  remainder;
   logic [10:0] remainder_shifted;
-  logic [5:0]  divide_step;
-  logic [45:0] scaled_low;
-  logic [45:0] scaled_high;
-  logic [41:0] scaled;
+  logic [4:0]  divide_step;
+  logic [39:0] product;
+  logic [9:0]  product_low;
+  logic [39:0] product_next;
 
-  assign remainder_shifted = {remainder[9:0], total[41]};
-  assign scaled = 42'((50'(scaled_low) + (50'(scaled_high) << 4)) >> 8);
+  assign addend = outside ? old_word[0] : 32'd0;
+  assign low_sum = 22'(total[20:0]) + 22'(addend[20:0]);
+  assign remainder_shifted = {remainder, total[31]};
+  assign total_high = total[41:21] + 21'(total_carry);
+  assign product_low = {1'b0, product[7:0], 1'b0} + 10'(total[0] ? occasion_factor : 8'd0);
+  assign product_next = {product[38:8] + 31'(product_low[9]), product_low[8:0]};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -266,9 +320,11 @@ module srsce_power
       busy <= 1'b0;
       threshold <= '0;
       total <= '0;
+      total_carry <= 1'b0;
       count <= '0;
       remainder <= '0;
       divide_step <= '0;
+      product <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -279,21 +335,31 @@ module srsce_power
         end
         DRAIN: begin
           total <= '0;
+          total_carry <= 1'b0;
           count <= '0;
-          if (sum_final) begin
+          if (merge_final) begin
             state <= SCAN;
           end
         end
         SCAN: begin
-          if (outside_valid && outside) begin
-            total <= total + 42'(old_word[outside_entry]);
-            count <= count + 10'd1;
+          if (outside_valid) begin
+            total[20:0] <= low_sum[20:0];
+            total_carry <= low_sum[21];
+            total[41:21] <= total[41:21] + 21'(addend[31:21]) + 21'(total_carry);
+            count <= count + 10'(outside);
           end
           if (outside_final) begin
-            state <= DIVIDE;
-            remainder <= '0;
-            divide_step <= '0;
+            state <= CARRY;
           end
+        end
+        // Every entry is below 2^32, so A / n_out is too. The top ten bits of A are the first partial
+        // remainder, only the 32 low quotient bits are formed, and the product needs no clamp.
+        CARRY: begin
+          total[41:21] <= total_high;
+          remainder <= total_high[20:11];
+          divide_step <= '0;
+          product <= '0;
+          state <= DIVIDE;
         end
         DIVIDE: begin
           if (count == 10'd0) begin
@@ -301,24 +367,28 @@ module srsce_power
             busy <= 1'b0;
             state <= IDLE;
           end else begin
+            if (divide_step != 5'd0) begin
+              product <= product_next;
+            end
             if (remainder_shifted >= {1'b0, count}) begin
               remainder <= 10'(remainder_shifted - {1'b0, count});
-              total <= {total[40:0], 1'b1};
+              total[31:0] <= {total[30:0], 1'b1};
             end else begin
               remainder <= remainder_shifted[9:0];
-              total <= {total[40:0], 1'b0};
+              total[31:0] <= {total[30:0], 1'b0};
             end
-            divide_step <= divide_step + 6'd1;
-            if (divide_step == 6'd41) begin
+            divide_step <= divide_step + 5'd1;
+            if (divide_step == 5'd31) begin
               state <= SCALE;
             end
           end
         end
         SCALE: begin
-          state <= SATURATE;
+          product <= product_next;
+          state <= FINISH;
         end
-        SATURATE: begin
-          threshold <= (scaled[41:32] != '0) ? 32'hffff_ffff : scaled[31:0];
+        FINISH: begin
+          threshold <= product[39:8];
           busy <= 1'b0;
           state <= IDLE;
         end
@@ -329,31 +399,37 @@ module srsce_power
     end
   end
 
-  always_ff @(posedge clock) begin
-    scaled_low <= total * 46'(occasion_factor[3:0]);
-    scaled_high <= total * 46'(occasion_factor[7:4]);
-  end
-
-  // memory port: accumulation and scan never overlap
-  logic scan_read;
+  // memory port: reads win, a write that meets a read goes out in the next cycle
+  logic       scan_read;
+  logic       write_waiting;
+  logic [7:0] write_address;
 
   assign scan_read = scan_issue & (scan_user == 4'd0) & (scan_position[1:0] == 2'd0);
 
   always_ff @(posedge clock) begin
-    power_write_data <= new_word;
+    if (word_write) begin
+      power_write_data <= {merge_entry, gathered[2], gathered[1], gathered[0]};
+      write_address <= merge_index[9:2];
+    end
     if (scan_read) begin
       power_address <= scan_position[9:2];
+    end else if (word_read) begin
+      power_address <= input_index[9:2];
+    end else if (word_write) begin
+      power_address <= merge_index[9:2];
     end else begin
-      power_address <= sum_index[9:2];
+      power_address <= write_address;
     end
     if (reset) begin
       power_enable <= 1'b0;
       power_write <= 1'b0;
       read_returning <= 1'b0;
+      write_waiting <= 1'b0;
     end else begin
-      power_enable <= word_read | word_write | scan_read;
-      power_write <= word_write;
+      power_enable <= word_read | word_write | write_waiting | scan_read;
+      power_write <= !word_read & (word_write | write_waiting);
       read_returning <= power_enable & !power_write;
+      write_waiting <= word_read & word_write;
     end
   end
 

@@ -71,6 +71,14 @@ module srsce_power_tb
 
   int passed = 0;
   int failed = 0;
+  int busy_length = 0;
+
+  // length of the calculation, from the first cycle with busy high
+  always @(posedge clock) begin
+    if (busy) begin
+      busy_length++;
+    end
+  end
 
   task automatic check(input string what, input logic [31:0] actual, input logic [31:0] expected);
     if (actual === expected) begin
@@ -152,6 +160,8 @@ module srsce_power_tb
       users = read_users;
       factor = read_factor;
 
+      busy_length = 0;
+
       // four groups, positions in order, with stalls and gaps
       for (int group = 0; group < 4; group++) begin
         int i;
@@ -198,9 +208,9 @@ module srsce_power_tb
         lane_cycle();
         busy_cycles++;
       end
-      if (busy_cycles > read_length * read_users + 64) begin
+      if (busy || busy_length > read_length * read_users + 64) begin
         failed++;
-        $display("miss: threshold calculation took %0d cycles at N %0d U %0d", busy_cycles, read_length, read_users);
+        $display("miss: threshold calculation took %0d cycles at N %0d U %0d", busy_length, read_length, read_users);
       end else begin
         passed++;
       end
@@ -210,7 +220,7 @@ module srsce_power_tb
       end
       check($sformatf("threshold at N %0d U %0d factor %h", read_length, read_users, read_factor), threshold, expected);
       $display("N %0d U %0d factor %h: threshold %h in %0d cycles", read_length, read_users, read_factor, threshold,
-               busy_cycles);
+               busy_length);
     end
     $fclose(file);
     if (passed < 100) begin
