@@ -71,18 +71,14 @@ module srsce_digit_reverse
     end
   end
 
-  // digit carry
+  // digit carry; each digit's last-value flag is registered beside the digit,
+  // so the reversed index step starts at a register and not at a compare
   logic [PASSES_MAX-1:0][2:0] digit;
+  logic [PASSES_MAX-1:0][2:0] digit_next;
   logic [PASSES_MAX-1:0]      digit_full;
   logic [PASSES_MAX-1:0]      digit_step;
   logic [9:0]                 reversed_step;
   logic [9:0]                 position_next;
-
-  always_comb begin
-    for (int pass = 0; pass < PASSES_MAX; pass++) begin
-      digit_full[pass] = (digit[pass] == plan[pass] - 3'd1) | (3'(pass) >= passes);
-    end
-  end
 
   always_comb begin
     digit_step = '0;
@@ -96,21 +92,32 @@ module srsce_digit_reverse
     end
   end
 
-  assign position_next = clear ? 10'd0 : (step ? (wrap ? 10'd0 : position + 10'd1) : position);
-
-  always_ff @(posedge clock) begin
+  always_comb begin
+    digit_next = digit;
     if (reset || clear || (step && wrap)) begin
-      digit <= '0;
-      position <= '0;
-      reversed <= '0;
+      digit_next = '0;
     end else if (step) begin
       for (int pass = 0; pass < PASSES_MAX; pass++) begin
         if (digit_step[pass]) begin
-          digit[pass] <= digit[pass] + 3'd1;
+          digit_next[pass] = digit[pass] + 3'd1;
         end else if (digit_full[pass] && (digit_step >> pass) != '0) begin
-          digit[pass] <= '0;
+          digit_next[pass] = '0;
         end
       end
+    end
+  end
+
+  assign position_next = clear ? 10'd0 : (step ? (wrap ? 10'd0 : position + 10'd1) : position);
+
+  always_ff @(posedge clock) begin
+    digit <= digit_next;
+    for (int pass = 0; pass < PASSES_MAX; pass++) begin
+      digit_full[pass] <= (digit_next[pass] == plan[pass] - 3'd1) | (3'(pass) >= passes);
+    end
+    if (reset || clear || (step && wrap)) begin
+      position <= '0;
+      reversed <= '0;
+    end else if (step) begin
       position <= position + 10'd1;
       reversed <= reversed + reversed_step;
     end
