@@ -128,33 +128,32 @@ module srsce_cmul (
     shared_tree = reduce_nine(shared_nine);
   end
 
-  logic [67:0] shared_2;
-  logic [67:0] imag_term_2;
-  logic [67:0] real_term_2;
+  // both sums reach two rows here, so that the last stage holds only the adders, rounding and saturation
+  logic [67:0] real_2;
+  logic [67:0] imag_2;
 
   always_ff @(posedge clock) begin
-    shared_2 <= shared_tree;
-    imag_term_2 <= reduce_nine(imag_rows);
-    real_term_2 <= reduce_nine(real_rows);
+    logic [67:0] real_tree;
+    logic [67:0] imag_tree;
+    logic [67:0] real_first;
+    logic [67:0] imag_first;
+    real_tree = reduce_nine(real_rows);
+    imag_tree = reduce_nine(imag_rows);
+    real_first = compress(shared_tree[33:0], shared_tree[67:34], real_tree[33:0]);
+    imag_first = compress(shared_tree[33:0], shared_tree[67:34], imag_tree[33:0]);
+    real_2 <= compress(real_first[33:0], real_first[67:34], real_tree[67:34]);
+    imag_2 <= compress(imag_first[33:0], imag_first[67:34], imag_tree[67:34]);
   end
 
   // stage 3: exact sums plus 2^14, so that the quotient is rounded half up
   // and a tie shows as zero low bits
   localparam logic [33:0] HALF = 34'(1) << 14;
 
-  logic [67:0] real_first;
-  logic [67:0] real_pair;
-  logic [67:0] imag_first;
-  logic [67:0] imag_pair;
   logic [33:0] real_rounded;
   logic [33:0] imag_rounded;
 
-  assign real_first = compress(shared_2[33:0], shared_2[67:34], real_term_2[33:0]);
-  assign real_pair = compress(real_first[33:0], real_first[67:34], real_term_2[67:34]);
-  assign real_rounded = real_pair[33:0] + real_pair[67:34] + HALF;
-  assign imag_first = compress(shared_2[33:0], shared_2[67:34], imag_term_2[33:0]);
-  assign imag_pair = compress(imag_first[33:0], imag_first[67:34], imag_term_2[67:34]);
-  assign imag_rounded = imag_pair[33:0] + imag_pair[67:34] + HALF;
+  assign real_rounded = real_2[33:0] + real_2[67:34] + HALF;
+  assign imag_rounded = imag_2[33:0] + imag_2[67:34] + HALF;
 
   function automatic logic [15:0] tie_saturate(input logic [33:0] value);
     logic [18:0] quotient;
@@ -167,7 +166,7 @@ module srsce_cmul (
 
   always_ff @(posedge clock) begin
     product <= {tie_saturate(imag_rounded), tie_saturate(real_rounded)};
-    real_sum <= real_pair[33:0] + real_pair[67:34];
+    real_sum <= real_2[33:0] + real_2[67:34];
   end
 
 endmodule
