@@ -12,22 +12,24 @@ module srsce_butterfly (
 );
 
   // S_m of each part is a sum of shifted operands:
-  // 32768 base + 8192 gain pairs + 18318 spread + 31164 first + 19261 second + 28378 third,
+  // 32768 base + 8192 gain + 18318 spread + 31164 or 28378 sine + 19261 second,
   // with c72 + c144 = -16384 and c72 - c144 = 36636 for radix 5
 
   localparam int WIDTH = 36;
-  localparam int ROWS = 27;
+  localparam int ROWS = 20;
+  localparam int KEPT = 4;
 
-  // stage 1: operands of each part
+  // stage 0: radix, index and direction arrive a cycle ahead of the inputs and are decoded into selects
   logic radix_two;
   logic radix_three;
   logic radix_four;
   logic radix_five;
   logic index_zero;
   logic quarter_turn;
-  logic spread_negative;
+  logic spread_swap;
   logic first_negative;
   logic second_negative;
+  logic pair_outer;
 
   assign radix_two = radix == 3'd2;
   assign radix_three = radix == 3'd3;
@@ -35,10 +37,97 @@ module srsce_butterfly (
   assign radix_five = radix == 3'd5;
   assign index_zero = index == 3'd0;
   assign quarter_turn = radix_four & index[0];
-  assign spread_negative = (index == 3'd2) | (index == 3'd3);
+  assign spread_swap = (index == 3'd2) | (index == 3'd3);
   assign first_negative = (index == 3'd2) | (index == 3'd4);
   assign second_negative = (index == 3'd3) | (index == 3'd4);
+  assign pair_outer = (index == 3'd1) | (index == 3'd4);
 
+  // selects of input k of the own part (base, gain, spread) or of the other part (sine terms)
+  logic [1:0]      base_add_0;
+  logic [1:0]      base_subtract_0;
+  logic            base_carry_0;
+  logic [4:1]      gain_used_0;
+  logic [1:0]      gain_shift_0;
+  logic            gain_cross_0;
+  logic [1:0]      gain_negative_0;
+  logic            spread_direct_0;
+  logic            spread_swapped_0;
+  logic [4:1]      sine_plus_0 [2];
+  logic [4:1]      sine_minus_0 [2];
+  logic [4:1]      second_plus_0 [2];
+  logic [4:1]      second_minus_0 [2];
+  logic            sine_five_0;
+  logic [1:0]      shift_0;
+
+  always_ff @(posedge clock) begin
+    // y0 with the middle input of radix 2 and 4
+    base_add_0 <= {radix_four & !index[0], radix_two & !index[0]};
+    base_subtract_0 <= {radix_four & index[0], radix_two & index[0]};
+    base_carry_0 <= (radix_two | radix_four) & index[0];
+
+    // pair sums, or the quarter-turn difference of radix 4, shifted left by 0, 1 or 2
+    if (quarter_turn | index_zero | !(radix_three | radix_five)) begin
+      gain_shift_0 <= 2'd2;
+    end else if (radix_five) begin
+      gain_shift_0 <= 2'd0;
+    end else begin
+      gain_shift_0 <= 2'd1;
+    end
+    gain_used_0[1] <= !radix_two & !quarter_turn;
+    gain_used_0[2] <= radix_three | radix_five;
+    gain_used_0[3] <= (radix_four | radix_five) & !quarter_turn;
+    gain_used_0[4] <= radix_five;
+    gain_cross_0 <= quarter_turn;
+
+    // radix 5 cosine spread, (y1 + y4) - (y2 + y3) signed by the index
+    spread_direct_0 <= radix_five & !index_zero & !spread_swap;
+    spread_swapped_0 <= radix_five & !index_zero & spread_swap;
+
+    // sine differences of the other part, ordered so that every constant is positive
+    for (int p = 0; p < 2; p++) begin
+      logic sine_negative;
+      logic first_flip;
+      logic second_flip;
+      logic third_flip;
+      sine_negative = (p == 1) ^ inverse;
+      first_flip = sine_negative ^ first_negative;
+      second_flip = sine_negative ^ second_negative;
+      third_flip = sine_negative ^ index[1];
+
+      if (quarter_turn) begin
+        gain_negative_0[p] <= sine_negative ^ index[1];
+      end else begin
+        gain_negative_0[p] <= !index_zero;
+      end
+
+      sine_plus_0[p] <= '0;
+      sine_minus_0[p] <= '0;
+      second_plus_0[p] <= '0;
+      second_minus_0[p] <= '0;
+      if (radix_five & !index_zero) begin
+        if (pair_outer) begin
+          sine_plus_0[p] <= first_flip ? 4'b1000 : 4'b0001;
+          sine_minus_0[p] <= first_flip ? 4'b0001 : 4'b1000;
+          second_plus_0[p] <= second_flip ? 4'b0100 : 4'b0010;
+          second_minus_0[p] <= second_flip ? 4'b0010 : 4'b0100;
+        end else begin
+          sine_plus_0[p] <= first_flip ? 4'b0100 : 4'b0010;
+          sine_minus_0[p] <= first_flip ? 4'b0010 : 4'b0100;
+          second_plus_0[p] <= second_flip ? 4'b1000 : 4'b0001;
+          second_minus_0[p] <= second_flip ? 4'b0001 : 4'b1000;
+        end
+      end
+      if (radix_three & !index_zero) begin
+        sine_plus_0[p] <= third_flip ? 4'b0010 : 4'b0001;
+        sine_minus_0[p] <= third_flip ? 4'b0001 : 4'b0010;
+      end
+    end
+
+    sine_five_0 <= radix_five;
+    shift_0 <= radix_two ? 2'd1 : radix_five ? 2'd3 : 2'd2;
+  end
+
+  // stage 1: operand sums of each part, p the part computed and q the other part
   logic signed [15:0] part [5][2];
 
   always_comb begin
@@ -51,116 +140,89 @@ module srsce_butterfly (
     end
   end
 
-  logic signed [16:0] base_1 [2];
+  logic signed [17:0] base_1 [2];
   logic signed [20:0] gain_1 [2];
   logic [1:0]         gain_negative_1;
   logic signed [17:0] spread_1 [2];
-  logic signed [16:0] first_1 [2];
+  logic signed [16:0] sine_1 [2];
   logic signed [16:0] second_1 [2];
-  logic signed [16:0] third_1 [2];
+  logic               sine_five_1;
   logic [1:0]         shift_1;
 
-  // p is the part computed, q the other part, which feeds the sine terms
   always_ff @(posedge clock) begin
     for (int p = 0; p < 2; p++) begin
-      logic signed [15:0] middle;
-      logic signed [15:0] gain_terms [4];
-      logic               gain_carry;
+      logic signed [16:0] middle;
+      logic signed [17:0] gain_terms [1:4];
       logic signed [17:0] gain_sum;
-      logic [1:0]         gain_shift;
-      logic               gain_negative;
       logic signed [15:0] spread_terms [4];
-      logic signed [15:0] first_terms [2];
+      logic signed [15:0] sine_terms [2];
       logic signed [15:0] second_terms [2];
-      logic signed [15:0] third_terms [2];
-      logic               sine_negative;
       logic               q;
 
       q = p == 0;
-      sine_negative = (p == 1) ^ inverse;
 
-      // y0 with the middle input of radix 2 and 4
-      middle = radix_two ? part[1][p] : part[2][p];
-      if (!(radix_two | radix_four)) begin
-        base_1[p] <= 17'(part[0][p]);
-      end else if (index[0]) begin
-        base_1[p] <= 17'(part[0][p]) - 17'(middle);
-      end else begin
-        base_1[p] <= 17'(part[0][p]) + 17'(middle);
-      end
-
-      // pair sums, or the quarter-turn difference of radix 4
-      gain_terms[0] = radix_two ? 16'sd0 : quarter_turn ? part[1][q] : part[1][p];
-      gain_terms[1] = (radix_three | radix_five) ? part[2][p] : 16'sd0;
-      gain_terms[2] = quarter_turn ? ~part[3][q] : (radix_five | radix_four) ? part[3][p] : 16'sd0;
-      gain_terms[3] = radix_five ? part[4][p] : 16'sd0;
-      gain_carry = quarter_turn;
-      gain_sum = 18'(gain_terms[0]) + 18'(gain_terms[1]) + 18'(gain_terms[2]) + 18'(gain_terms[3]) + 18'(gain_carry);
-      if (quarter_turn) begin
-        gain_shift = 2'd2;
-        gain_negative = sine_negative ^ index[1];
-      end else if (index_zero) begin
-        gain_shift = 2'd2;
-        gain_negative = 1'b0;
-      end else begin
-        gain_shift = radix_five ? 2'd0 : radix_three ? 2'd1 : 2'd2;
-        gain_negative = 1'b1;
-      end
-      gain_1[p] <= (21'(gain_sum) <<< gain_shift) ^ {21{gain_negative}};
-      gain_negative_1[p] <= gain_negative;
-
-      // radix 5 cosine spread, (y1 + y4) - (y2 + y3) signed by the index
-      spread_terms[0] = spread_negative ? part[2][p] : part[1][p];
-      spread_terms[1] = spread_negative ? part[3][p] : part[4][p];
-      spread_terms[2] = spread_negative ? part[1][p] : part[2][p];
-      spread_terms[3] = spread_negative ? part[4][p] : part[3][p];
-      if (radix_five & !index_zero) begin
-        spread_1[p] <= 18'(spread_terms[0]) + 18'(spread_terms[1]) - 18'(spread_terms[2]) - 18'(spread_terms[3]);
-      end else begin
-        spread_1[p] <= '0;
-      end
-
-      // sine differences, ordered so that every constant is positive
-      if ((index == 3'd1) | (index == 3'd4)) begin
-        first_terms[0] = part[1][q];
-        first_terms[1] = part[4][q];
-        second_terms[0] = part[2][q];
-        second_terms[1] = part[3][q];
-      end else begin
-        first_terms[0] = part[2][q];
-        first_terms[1] = part[3][q];
-        second_terms[0] = part[1][q];
-        second_terms[1] = part[4][q];
-      end
-      if (radix_five & !index_zero) begin
-        if (sine_negative ^ first_negative) begin
-          first_1[p] <= 17'(first_terms[1]) - 17'(first_terms[0]);
-        end else begin
-          first_1[p] <= 17'(first_terms[0]) - 17'(first_terms[1]);
+      middle = '0;
+      for (int k = 0; k < 2; k++) begin
+        if (base_add_0[k]) begin
+          middle = middle | 17'(part[k + 1][p]);
         end
-        if (sine_negative ^ second_negative) begin
-          second_1[p] <= 17'(second_terms[1]) - 17'(second_terms[0]);
-        end else begin
-          second_1[p] <= 17'(second_terms[0]) - 17'(second_terms[1]);
+        if (base_subtract_0[k]) begin
+          middle = middle | ~17'(part[k + 1][p]);
         end
-      end else begin
-        first_1[p] <= '0;
-        second_1[p] <= '0;
       end
+      base_1[p] <= 18'(part[0][p]) + 18'(middle) + 18'(base_carry_0);
 
-      third_terms[0] = (sine_negative ^ index[1]) ? part[2][q] : part[1][q];
-      third_terms[1] = (sine_negative ^ index[1]) ? part[1][q] : part[2][q];
-      if (radix_three & !index_zero) begin
-        third_1[p] <= 17'(third_terms[0]) - 17'(third_terms[1]);
-      end else begin
-        third_1[p] <= '0;
+      // the quarter turn takes y1 - y3 of the other part as y1 + ~y3 + 1
+      for (int k = 1; k <= 4; k++) begin
+        gain_terms[k] = gain_used_0[k] ? 18'(part[k][p]) : 18'd0;
       end
+      if (gain_cross_0) begin
+        gain_terms[1] = 18'(part[1][q]);
+        gain_terms[3] = ~18'(part[3][q]);
+      end
+      gain_sum = gain_terms[1] + gain_terms[2] + gain_terms[3] + gain_terms[4] + 18'(gain_cross_0);
+      gain_1[p] <= 21'(gain_sum) <<< gain_shift_0;
+
+      spread_terms[0] = '0;
+      spread_terms[1] = '0;
+      spread_terms[2] = '0;
+      spread_terms[3] = '0;
+      if (spread_direct_0) begin
+        spread_terms = '{part[1][p], part[4][p], part[2][p], part[3][p]};
+      end
+      if (spread_swapped_0) begin
+        spread_terms = '{part[2][p], part[3][p], part[1][p], part[4][p]};
+      end
+      spread_1[p] <= 18'(spread_terms[0]) + 18'(spread_terms[1]) - 18'(spread_terms[2]) - 18'(spread_terms[3]);
+
+      sine_terms[0] = '0;
+      sine_terms[1] = '0;
+      second_terms[0] = '0;
+      second_terms[1] = '0;
+      for (int k = 1; k <= 4; k++) begin
+        if (sine_plus_0[p][k]) begin
+          sine_terms[0] = sine_terms[0] | part[k][q];
+        end
+        if (sine_minus_0[p][k]) begin
+          sine_terms[1] = sine_terms[1] | part[k][q];
+        end
+        if (second_plus_0[p][k]) begin
+          second_terms[0] = second_terms[0] | part[k][q];
+        end
+        if (second_minus_0[p][k]) begin
+          second_terms[1] = second_terms[1] | part[k][q];
+        end
+      end
+      sine_1[p] <= 17'(sine_terms[0]) - 17'(sine_terms[1]);
+      second_1[p] <= 17'(second_terms[0]) - 17'(second_terms[1]);
     end
 
-    shift_1 <= radix_two ? 2'd1 : radix_five ? 2'd3 : 2'd2;
+    gain_negative_1 <= gain_negative_0;
+    sine_five_1 <= sine_five_0;
+    shift_1 <= shift_0;
   end
 
-  // stage 2: rows of the constant products, reduced to carry-save form
+  // stage 2: rows of the constant products, reduced to four rows
   function automatic logic [WIDTH-1:0] term(input logic signed [20:0] value, input int position, input logic negative);
     logic [WIDTH-1:0] row;
     row = WIDTH'(value);
@@ -178,76 +240,78 @@ module srsce_butterfly (
     return {carry, 1'b0, sum};
   endfunction
 
-  // 3:2 counters level by level until two rows remain
-  function automatic logic [2*WIDTH-1:0] reduce(input logic [WIDTH-1:0] rows [ROWS]);
+  // 3:2 counters level by level until KEPT rows remain
+  function automatic logic [KEPT*WIDTH-1:0] reduce(input logic [WIDTH-1:0] rows [ROWS]);
     logic [WIDTH-1:0] work [ROWS];
     logic [WIDTH-1:0] next [ROWS];
     logic [2*WIDTH-1:0] pair;
     int count;
     int kept;
     work = rows;
+    next = rows;
     count = ROWS;
-    while (count > 2) begin
+    while (count > KEPT) begin
       kept = 0;
-      for (int g = 0; g + 2 < count; g += 3) begin
+      for (int g = 0; g + 2 < count && count - g + kept > KEPT; g += 3) begin
         pair = compress(work[g], work[g + 1], work[g + 2]);
         next[kept] = pair[WIDTH-1:0];
         next[kept + 1] = pair[2*WIDTH-1:WIDTH];
         kept += 2;
       end
-      for (int g = count - count % 3; g < count; g++) begin
+      for (int g = kept / 2 * 3; g < count; g++) begin
         next[kept] = work[g];
         kept += 1;
       end
       work = next;
       count = kept;
     end
-    return {work[1], work[0]};
+    return {work[3], work[2], work[1], work[0]};
   endfunction
 
-  // negated terms are complements, their +2^k gathered in one constant
-  localparam logic [WIDTH-1:0] COMPLEMENT_CORRECTION = WIDTH'(7922);
+  // negated rows are complements, their +2^k and the gain's +2^13 gathered below the base
+  localparam logic [14:0] CORRECTION_FIVE = 15'(128 + 2 + 2048 + 64 + 4 + 1024 + 256 + 4);
+  localparam logic [14:0] CORRECTION_THREE = 15'(128 + 4096 + 256 + 32 + 8 + 1024 + 256 + 4);
 
   logic [WIDTH-1:0] rows [2][ROWS];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rows[p][0] = term(21'(base_1[p]), 15, 1'b0);
-      rows[p][1] = term(gain_1[p], 13, 1'b0);
-      rows[p][2] = COMPLEMENT_CORRECTION | (WIDTH'(gain_negative_1[p]) << 13) | (WIDTH'(1) << (6'd14 + 6'(shift_1)));
+      logic [14:0] correction;
+      logic [20:0] sine;
+      correction = (sine_five_1 ? CORRECTION_FIVE : CORRECTION_THREE) + (15'(gain_negative_1[p]) << 13);
+      sine = 21'(sine_1[p]);
+      rows[p][0] = term(21'(base_1[p]), 15, 1'b0) | WIDTH'(correction);
+      rows[p][1] = term(gain_1[p], 13, gain_negative_1[p]);
 
-      rows[p][3] = term(21'(spread_1[p]), 14, 1'b0);
-      rows[p][4] = term(21'(spread_1[p]), 11, 1'b0);
-      rows[p][5] = term(21'(spread_1[p]), 7, 1'b1);
-      rows[p][6] = term(21'(spread_1[p]), 4, 1'b0);
-      rows[p][7] = term(21'(spread_1[p]), 1, 1'b1);
+      rows[p][2] = term(21'(spread_1[p]), 14, 1'b0);
+      rows[p][3] = term(21'(spread_1[p]), 11, 1'b0);
+      rows[p][4] = term(21'(spread_1[p]), 7, 1'b1);
+      rows[p][5] = term(21'(spread_1[p]), 4, 1'b0);
 
-      rows[p][8] = term(21'(first_1[p]), 15, 1'b0);
-      rows[p][9] = term(21'(first_1[p]), 11, 1'b1);
-      rows[p][10] = term(21'(first_1[p]), 9, 1'b0);
-      rows[p][11] = term(21'(first_1[p]), 6, 1'b1);
-      rows[p][12] = term(21'(first_1[p]), 2, 1'b1);
+      // radix 5 sine 31164 = 2^15 - 2^11 + 2^9 - 2^6 - 2^2, radix 3 sine 28378 = 2^15 - 2^12 - 2^8 - 2^5 - 2^3 + 2^1
+      rows[p][6] = term(sine, 15, 1'b0);
+      rows[p][7] = sine_five_1 ? term(sine, 11, 1'b1) : term(sine, 12, 1'b1);
+      rows[p][8] = sine_five_1 ? term(sine, 9, 1'b0) : term(sine, 8, 1'b1);
+      rows[p][9] = sine_five_1 ? term(sine, 6, 1'b1) : term(sine, 5, 1'b1);
+      rows[p][10] = sine_five_1 ? term(sine, 2, 1'b1) : term(sine, 3, 1'b1);
+      // radix 3 takes the 2^1 row of the spread, which is zero there
+      rows[p][11] = sine_five_1 ? term(21'(spread_1[p]), 1, 1'b1) : term(sine, 1, 1'b0);
 
-      rows[p][13] = term(21'(second_1[p]), 14, 1'b0);
-      rows[p][14] = term(21'(second_1[p]), 12, 1'b0);
-      rows[p][15] = term(21'(second_1[p]), 10, 1'b1);
-      rows[p][16] = term(21'(second_1[p]), 8, 1'b1);
-      rows[p][17] = term(21'(second_1[p]), 6, 1'b0);
-      rows[p][18] = term(21'(second_1[p]), 2, 1'b1);
-      rows[p][19] = term(21'(second_1[p]), 0, 1'b0);
+      rows[p][12] = term(21'(second_1[p]), 14, 1'b0);
+      rows[p][13] = term(21'(second_1[p]), 12, 1'b0);
+      rows[p][14] = term(21'(second_1[p]), 10, 1'b1);
+      rows[p][15] = term(21'(second_1[p]), 8, 1'b1);
+      rows[p][16] = term(21'(second_1[p]), 6, 1'b0);
+      rows[p][17] = term(21'(second_1[p]), 2, 1'b1);
+      rows[p][18] = term(21'(second_1[p]), 0, 1'b0);
 
-      rows[p][20] = term(21'(third_1[p]), 15, 1'b0);
-      rows[p][21] = term(21'(third_1[p]), 12, 1'b1);
-      rows[p][22] = term(21'(third_1[p]), 8, 1'b1);
-      rows[p][23] = term(21'(third_1[p]), 5, 1'b1);
-      rows[p][24] = term(21'(third_1[p]), 3, 1'b1);
-      rows[p][25] = term(21'(third_1[p]), 1, 1'b0);
-      rows[p][26] = '0;
+      // rounding constant 2^(14 + h)
+      rows[p][19] = WIDTH'(1) << (14 + int'(shift_1));
     end
   end
 
-  logic [2*WIDTH-1:0] carry_save_2 [2];
-  logic [1:0]         shift_2;
+  logic [KEPT*WIDTH-1:0] carry_save_2 [2];
+  logic [1:0]            shift_2;
 
   always_ff @(posedge clock) begin
     for (int p = 0; p < 2; p++) begin
@@ -263,8 +327,11 @@ module srsce_butterfly (
 
   always_ff @(posedge clock) begin
     for (int p = 0; p < 2; p++) begin
-      logic [WIDTH-1:0] total;
-      total = carry_save_2[p][WIDTH-1:0] + carry_save_2[p][2*WIDTH-1:WIDTH];
+      logic [2*WIDTH-1:0] pair;
+      logic [WIDTH-1:0]   total;
+      pair = compress(carry_save_2[p][WIDTH-1:0], carry_save_2[p][2*WIDTH-1:WIDTH], carry_save_2[p][3*WIDTH-1:2*WIDTH]);
+      pair = compress(pair[WIDTH-1:0], pair[2*WIDTH-1:WIDTH], carry_save_2[p][4*WIDTH-1:3*WIDTH]);
+      total = pair[WIDTH-1:0] + pair[2*WIDTH-1:WIDTH];
       high_3[p] <= total[WIDTH-1:15];
       low_zero_3[p] <= ~|total[14:0];
     end

@@ -486,14 +486,11 @@ module srsce_seq
   );
 
   typedef struct packed {
-    logic       inverse;
     logic       write_tap;
     logic       output_pass;
     logic       last;
     logic       occasion_end;
     logic [3:0] user;
-    logic [2:0] radix;
-    logic [2:0] index;
     logic [1:0] column;
     logic [1:0] entry;
     logic [7:0] word;
@@ -505,14 +502,11 @@ module srsce_seq
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge sequencer_clock) begin
-    result[0].inverse <= pass_inverse;
     result[0].write_tap <= pass_write_tap;
     result[0].output_pass <= pass_output;
     result[0].last <= result_last;
     result[0].occasion_end <= result_last & (transform == group_users) & (group_index == 2'd3);
     result[0].user <= user;
-    result[0].radix <= pass_first ? 3'd4 : pass_radix;
-    result[0].index <= result_row;
     result[0].column <= result_column;
     result[0].entry <= pass_first ? result_row[1:0] : result_column;
     result[0].word <= result_word;
@@ -585,10 +579,10 @@ module srsce_seq
     // butterfly inputs from the delay line
     control.tap = tap;
 
-    // butterfly
-    control.radix = result[0].radix;
-    control.index = result[0].index;
-    control.inverse = result[0].inverse;
+    // butterfly selects, a cycle ahead of its inputs
+    control.radix = pass_first ? 3'd4 : pass_radix;
+    control.index = result_row;
+    control.inverse = pass_inverse;
 
     // output word
     control.gather_write = result_valid_delay[4] & !result[4].output_pass;

@@ -57,8 +57,13 @@ module srsce_butterfly_tb;
       $fatal(1, "no vectors");
     end
 
+    // radix, index and direction lead the inputs by one cycle
     passed = 0;
     failed = 0;
+    @(negedge clock);
+    radix = vectors[0].radix;
+    index = vectors[0].index;
+    inverse = vectors[0].inverse;
     for (int cycle = 0; cycle < vectors.size() + LATENCY; cycle++) begin
       @(negedge clock);
       if (cycle >= LATENCY) begin
@@ -76,9 +81,11 @@ module srsce_butterfly_tb;
       end
       if (cycle < vectors.size()) begin
         y = vectors[cycle].y;
-        radix = vectors[cycle].radix;
-        index = vectors[cycle].index;
-        inverse = vectors[cycle].inverse;
+      end
+      if (cycle + 1 < vectors.size()) begin
+        radix = vectors[cycle + 1].radix;
+        index = vectors[cycle + 1].index;
+        inverse = vectors[cycle + 1].inverse;
       end
     end
     $display("srsce_butterfly: %0d passed, %0d failed", passed, failed);
