@@ -1,7 +1,226 @@
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc arrival {iterm} {
+  return [get_property [pin_of $iterm] arrival_max_rise]
+}
+
+proc mean {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+# clock buffers and register clock pins below a net
+proc subtree {net buffers_name sinks_name} {
+  upvar $buffers_name buffers $sinks_name sinks
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      lappend buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          subtree [$output getNet] buffers sinks
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+}
+
+# SRAM clock pins
+# each SRAM gets a buffer of its own beside the pin, fed from the output in its branch, within 80 um, whose
+# arrival leads the branch's registers by the planned amount and the buffer's own delay; the feed moves
+# earlier or later while the measured lead is off by more than 10 ps
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set lead $::env(SRAM_CLOCK_LEAD)
+set driver_delay 30.0
+set branch_mean [dict create]
+set goal [dict create]
+set taps [dict create]
+set driver_input [dict create]
+dict for {name net_name} $::sram_clock_nets {
+  set inst [$block findInst $name]
+  set root [$block findNet $net_name]
+  set buffers {}
+  set sinks {}
+  subtree $root buffers sinks
+  set registers {}
+  foreach iterm $sinks {
+    lappend registers [arrival $iterm]
+  }
+  dict set branch_mean $name [mean $registers]
+  dict set goal $name [expr {[mean $registers] - $lead - $driver_delay}]
+  set iterm [$inst findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set near {}
+  set all {}
+  foreach output [concat [list [$root getFirstOutput]] [lmap buffer $buffers {$buffer getFirstOutput}]] {
+    lassign [[$output getInst] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    set entry [list [arrival $output] $distance $output]
+    lappend all $entry
+    if {$distance < 80.0} {
+      lappend near $entry
+    }
+  }
+  dict set taps $name [expr {[llength $near] ? $near : $all}]
+}
+
+# buffers beside the pins, placed by the detailed placement that follows
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set index 0
+dict for {name net_name} $::sram_clock_nets {
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set driver [odb::dbInst_create $block $driver_master sram_clock_driver_$index]
+  $driver setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  [$driver findITerm A] connect [$block findNet $net_name]
+  dict set driver_input $name [$driver findITerm A]
+  incr index
+}
+
+proc choose_tap {entries goal} {
+  set best [lindex $entries 0 2]
+  set best_arrival -1e9
+  set best_distance 1e9
+  foreach entry $entries {
+    lassign $entry time distance output
+    if {$time > $goal + 5.0} {
+      continue
+    }
+    if {$time > $best_arrival + 5.0 || (abs($time - $best_arrival) <= 5.0 && $distance < $best_distance)} {
+      set best $output
+      set best_arrival $time
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc feed {input tap} {
+  if {[$input getNet] ne [$tap getNet]} {
+    $input disconnect
+    $input connect [$tap getNet]
+    return 1
+  }
+  return 0
+}
+
+dict for {name input} $driver_input {
+  feed $input [choose_tap [dict get $taps $name] [dict get $goal $name]]
+}
+set best [dict create]
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set ahead [dict create]
+  dict for {name mean_arrival} $branch_mean {
+    set input [dict get $driver_input $name]
+    set value [expr {$mean_arrival - [arrival [[$block findInst $name] findITerm clk]]}]
+    dict set ahead $name $value
+    if {![dict exists $best $name] || abs($value - $lead) < abs([lindex [dict get $best $name] 0] - $lead)} {
+      dict set best $name [list $value [$input getNet]]
+    }
+    puts [format "SRAM %s %.1f ps ahead of its branch's registers (%.1f ps)" $name $value $mean_arrival]
+  }
+  set changed 0
+  dict for {name value} $ahead {
+    if {abs($value - $lead) > 10.0} {
+      dict set goal $name [expr {[dict get $goal $name] + $value - $lead}]
+      incr changed [feed [dict get $driver_input $name] [choose_tap [dict get $taps $name] [dict get $goal $name]]]
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+# the feed that came nearest the planned lead
+set changed 0
+dict for {name entry} $best {
+  set input [dict get $driver_input $name]
+  if {[$input getNet] ne [lindex $entry 1]} {
+    $input disconnect
+    $input connect [lindex $entry 1]
+    incr changed
+  }
+}
+if {$changed} {
+  estimate_parasitics -placement
+}
+dict for {name mean_arrival} $branch_mean {
+  puts [format "SRAM %s %.1f ps ahead of its branch's registers" $name [expr {$mean_arrival - [arrival [[$block findInst $name] findITerm clk]]}]]
+}
+
+# csr_clk balanced to clk
+# buffers at the csr_clk port until its registers' mean arrival is within half a buffer of clk's
+proc clock_mean {clock} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return [mean $values]
+}
+set port [$block findBTerm csr_clk]
+set port_rect [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set port_x [expr {([$port_rect xMin] + [$port_rect xMax]) / 2.0 / $dbu}]
+set port_y [expr {[$port_rect yMin] / $dbu - 3.0}]
+set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set step 25.0
+set count 0
+for {set round 0} {$round < 8} {incr round} {
+  set gap [expr {[clock_mean clk] - [clock_mean csr_clk]}]
+  puts [format "csr_clk behind clk by %.1f ps after %d buffers" $gap $count]
+  if {$gap < $step / 2} {
+    break
+  }
+  if {$round > 0} {
+    set step [expr {max(10.0, ($last_gap - $gap) / $added)}]
+  }
+  set added [expr {max(1, int(($gap - $step / 2) / $step))}]
+  for {set index 0} {$index < $added} {incr index} {
+    set port_net [$port getNet]
+    set loads [$port_net getITerms]
+    set buffer [odb::dbInst_create $block $balance_master csr_clk_balance_$count]
+    $buffer setLocation [expr {int($port_x * $dbu)}] [expr {int(($port_y - 1.0 * $count) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block csr_clk_balanced_$count]
+    $net setSigType CLOCK
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $port_net
+    incr count
+  }
+  set last_gap $gap
+  estimate_parasitics -placement
+}
+
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
+global_connect

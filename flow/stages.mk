@@ -1,0 +1,17 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD = 70
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 20
+
+# routing
+# timing is repaired after the tree and again on the extracted routed database by the ECO round, so global
+# routing goes straight on to the detailed router
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# streaming
+export GDS_ALLOW_EMPTY = fakeram.*|DFFHQN[VH][24].*
