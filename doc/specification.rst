@@ -501,9 +501,11 @@ inner. Output ``c`` of a block is selected in cycle ``t+1``, where
 is 11 in pass 1 and ``4r + 4`` in a later pass of radix ``r``. Butterfly input
 ``k`` is then at delay line position ``4 + m - k`` in pass 1 and
 ``4(r - 1 - k + m) + 1`` in a later pass, which the sequencer broadcasts. Each
-input selects among the positions it can reach. The butterfly inputs are
-registered in cycle ``t+2`` and ``z`` leaves ``srsce_butterfly`` in cycle
-``t+6``. The gather
+input selects among the positions it can reach. The butterfly's control
+(radix, index ``m`` and direction) is registered in cycle ``t+1``, one cycle
+ahead of its inputs, so that the butterfly decodes its operand and sign selects
+beside its input registers. The butterfly inputs are registered in cycle
+``t+2`` and ``z`` leaves ``srsce_butterfly`` in cycle ``t+6``. The gather
 register collects four outputs into one word, which is written back in cycle
 ``t+7`` of its last output. In the last pass of a DFT, ``z`` goes to the output
 packer instead, two outputs a beat.
