@@ -36,6 +36,8 @@ proc place_edge {names edge layer low high} {
   if {$step < 2 * $pitch} {
     utl::error FLW 901 "$count pins do not fit on the $edge edge between $low and $high um"
   }
+  # a pin runs along its layer's direction, so that it takes one track of the edge
+  set size [expr {[$tech_layer getDirection] eq "HORIZONTAL" ? {0.4 0.048} : {0.048 0.4}}]
   set index 0
   foreach name $names {
     set along [expr {$low + ($index + 0.5) * $step}]
@@ -45,7 +47,7 @@ proc place_edge {names edge layer low high} {
       east { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
       north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.4} -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }
