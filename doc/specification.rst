@@ -758,8 +758,8 @@ Floorplan
 
 The tile is one flat hard macro. The core is sized from the synthesized
 netlist for 54% utilization, standard cells and SRAMs over the core area, at
-an aspect ratio of 2.2:1 with the long side east-west. Placement run 4 of the
-flow (``runs/``) gives the sizes below.
+an aspect ratio of 2.2:1 with the long side east-west. Placement run 6 of the
+flow (``runs/``), on the frozen RTL, gives the sizes below.
 
 .. list-table:: Core size
    :header-rows: 1
@@ -767,15 +767,15 @@ flow (``runs/``) gives the sizes below.
    * - quantity
      - value
    * - standard-cell area
-     - 16,715 um2
+     - 15,520 um2
    * - SRAM area, ten macros of 16.72 x 84.0 um
      - 14,045 um2
-   * - core area at 54%, ``(16,715 + 14,045) / 0.54``
-     - 56,960 um2
+   * - core area at 54%, ``(15,520 + 14,045) / 0.54``
+     - 54,750 um2
    * - core width and height at 2.2:1
-     - 351.1 x 159.3 um
+     - 347.1 x 157.4 um
    * - die, with a 2 um margin
-     - 355.1 x 163.3 um
+     - 351.1 x 161.4 um
 
 The ten SRAMs stand in one row along the south core edge, in five facing
 pairs from west to east: lane 0 (W0, T0), lane 1 (W1, T1), the shared pair
@@ -784,8 +784,8 @@ so the west macro of each pair is mirrored (MY) and both macros of a pair face
 their pins into the channel between them, where the lane's own registers sit.
 Pairs stand back to back 6 um apart, under a hard placement blockage, because
 rows that short get no tap. The channel width is what the core width leaves,
-``(351.1 - 10 x 16.72 - 4 x 6) / 5``, or 31.8 um on the site grid. The band of
-75 um above the row holds the sequencer and power unit over the shared pair,
+``(347.1 - 10 x 16.72 - 4 x 6) / 5``, or about 31 um on the site grid. The band
+of 73 um above the row holds the sequencer and power unit over the shared pair,
 each lane's remaining logic over its pair, the CSR along the north edge, the
 input stream at the west end and the output stream at the east end. The
 scripts in ``flow/`` find every macro by its instance name, never by
@@ -832,7 +832,8 @@ Scan
 
 Every flip-flop is an ``SDFHx1`` scan flip-flop, which has only QN, so each
 chain inverts. Eight chains are stitched by placement: chains 0 to 6 on
-``clk``, 2,212 or 2,213 flip-flops each, and chain 7 on ``csr_clk`` with 427.
+``clk``, 2,260 or 2,261 flip-flops each in run 6, and chain 7 on ``csr_clk``
+with 427.
 Each chain starts and ends at the north edge. The clock gates take
 ``scan_en`` on their test enable, so every gated register shifts.
 
