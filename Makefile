@@ -1,4 +1,4 @@
-.PHONY: all synth floorplan place cts route final check-place check-floorplan early picture bumps clean-flow FORCE
+.PHONY: all synth floorplan place cts route final eco signoff check-place check-floorplan early picture picture-final bumps clean-flow FORCE
 all: place
 
 # implementation flow
@@ -47,13 +47,63 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: check-place
 
-# later stages, not yet run in CI
-cts: place
-	$(ORFS) do-cts
-route: cts
-	$(ORFS) do-route
-final: route
-	$(ORFS) do-finish
+# clock tree, routing, streaming and the ECO round
+# these stages read flow/stages.mk, which adds their settings to flow/config.mk, so that a change to them
+# reruns no stage before the clock tree
+ORFS_LATE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/stages.mk \
+  WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/srsce/eco
+
+$(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/place.key FORCE
+	@$(call stage_key,$@,$<,flow/stages.mk flow/cts.tcl flow/cts_repair.tcl)
+
+$(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.key FORCE
+	@$(call stage_key,$@,$<,flow/stages.mk)
+
+$(FLOW_BUILD)/final.key: $(FLOW_BUILD)/route.key FORCE
+	@$(call stage_key,$@,$<,flow/stages.mk flow/final_rc.tcl)
+
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/final.key FORCE
+	@$(call stage_key,$@,$<,flow/stages.mk flow/eco.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.key $(FLOW_RESULTS)/3_place.odb
+	$(ORFS_LATE) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_BUILD)/route.key $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS_LATE) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.key $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_LATE) do-finish do-gds
+
+# the ECO round repairs the routed database and writes it as the fill stage of the eco variant, whose report
+# and stream steps then run as for the base
+$(ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/eco.key $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
+
+# whole sign-off of the ECO round's layout, then the project's own checks on it; every step runs, and the
+# target fails if any of them failed
+SIGNOFF_VARIANT ?= eco
+SIGNOFF_RESULTS = $(FLOW_BUILD)/results/asap7/srsce/$(SIGNOFF_VARIANT)
+SIGNOFF_THREADS ?= 8
+
+signoff: $(SIGNOFF_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/srsce.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	CLOCKS_DATABASE=$(SIGNOFF_RESULTS)/6_final.odb $(MAKE) check-clocks || status=1; \
+	$(MAKE) check-slvt CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
+	$(MAKE) check-xprop CHECK_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
+	$(MAKE) check-scan CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
+	exit $$status
 
 # checks of the placed design
 check-place: $(FLOW_RESULTS)/3_place.odb
@@ -67,6 +117,9 @@ early: $(FLOW_RESULTS)/3_place.odb
 
 picture: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_picture
+
+picture-final: $(SIGNOFF_RESULTS)/6_final.gds
+	$(ORFS_LATE) FLOW_VARIANT=$(SIGNOFF_VARIANT) PICTURE_STAGE=6_final run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture
 
 bumps: $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=3_bumps

@@ -1,9 +1,11 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 
-# plan view at two pixels a micron: macros grey, keep-outs orange, scan flops blue, other cells green, pins red
+# plan view at two pixels a micron: macros grey, keep-outs orange, scan flops blue, clock tree magenta,
+# other cells green, pins red; fill and taps are left out
 set pixel [expr {$dbu / 2}]
 set width [expr {int(ceil([$die dx] / $pixel))}]
 set height [expr {int(ceil([$die dy] / $pixel))}]
@@ -29,11 +31,17 @@ foreach blockage [$block getBlockages] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
+  set output [$inst getFirstOutput]
+  set clock_cell [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
   if {[$master isBlock]} {
     paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] {127 127 127}
   } elseif {[string match SDFH* [$master getName]]} {
     paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] {46 117 182}
-  } elseif {![string match TAPCELL* [$master getName]]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  } elseif {$clock_cell} {
+    paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] {204 0 153}
+  } else {
     paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] {112 173 71}
   }
 }
@@ -48,9 +56,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set ppm $::env(REPORTS_DIR)/3_place.ppm
+set ppm $::env(REPORTS_DIR)/$stage.ppm
 set channel [open $ppm wb]
 puts -nonewline $channel "P6 $width $height 255\n"
 puts -nonewline $channel [binary format c* [concat {*}$image]]
 close $channel
-exec convert $ppm $::env(REPORTS_DIR)/3_place.png
+exec convert $ppm $::env(REPORTS_DIR)/$stage.png

@@ -11,7 +11,7 @@ export TNS_END_PERCENT = 20
 # timing is repaired after the tree and again on the extracted routed database by the ECO round, so global
 # routing goes straight on to the detailed router
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # streaming
 export GDS_ALLOW_EMPTY = fakeram.*|DFFHQN[VH][24].*

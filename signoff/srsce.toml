@@ -1,10 +1,13 @@
 include = "signoff/srsce.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/srsce/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/srsce/base/6_final.odb"
-gds = "build/flow/results/asap7/srsce/base/6_final.gds"
+odb = "build/flow/results/asap7/srsce/$variant/6_final.odb"
+gds = "build/flow/results/asap7/srsce/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

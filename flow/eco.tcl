@@ -1,0 +1,61 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set eco_results [file join [file dirname $::env(RESULTS_DIR)] eco]
+file mkdir $eco_results
+
+# parasitics of the final report's extraction at both corners
+# extracting in this session would drop the router's patches from the database that the round writes
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# placement before the round
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# repairs on the extracted timing
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
+repair_timing -hold -verbose -hold_margin 5
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# the router keeps the wiring of nets whose pins stayed, so the wires of every net on a new, moved or
+# resized cell are taken off first
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO nets rerouted: [dict size $touched]"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $eco_results/6_1_fill.odb
