@@ -758,7 +758,7 @@ Floorplan
 
 The tile is one flat hard macro. The core is sized from the synthesized
 netlist for 54% utilization, standard cells and SRAMs over the core area, at
-an aspect ratio of 2.2:1 with the long side east-west. Placement run 6 of the
+an aspect ratio of 2.2:1 with the long side east-west. Placement run 7 of the
 flow (``runs/``), on the frozen RTL, gives the sizes below.
 
 .. list-table:: Core size
@@ -832,7 +832,7 @@ Scan
 
 Every flip-flop is an ``SDFHx1`` scan flip-flop, which has only QN, so each
 chain inverts. Eight chains are stitched by placement: chains 0 to 6 on
-``clk``, 2,260 or 2,261 flip-flops each in run 6, and chain 7 on ``csr_clk``
+``clk``, 2,260 or 2,261 flip-flops each in run 7, and chain 7 on ``csr_clk``
 with 427.
 Each chain starts and ends at the north edge. The clock gates take
 ``scan_en`` on their test enable, so every gated register shifts.

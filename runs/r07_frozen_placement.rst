@@ -1,7 +1,7 @@
-Run 6: placement of the frozen RTL
+Run 7: placement of the frozen RTL
 ==================================
 
-Run 6 took the frozen RTL (commit ``e84dcf6``) through synthesis, floorplan and placement with the
+Run 7 took the frozen RTL (commit ``e84dcf6``) through synthesis, floorplan and placement with the
 committed flow of that time, on 6 threads beside the clock-tree run of run 5. It followed the RTL edits
 that the placed paths of runs 3 and 4 called for: the butterfly takes its control one cycle ahead of its
 data, the complex multiplier ends compression in its second stage, the digit reversal registers its
@@ -31,7 +31,7 @@ clocks and hold repair take up.
 
    * - figure
      - run 4
-     - run 6
+     - run 7
    * - cells after synthesis
      - 114,731
      - 108,269
@@ -51,5 +51,5 @@ clocks and hold repair take up.
 The floorplan and placement checks passed (eight chains of 2,260 or 2,261 flip-flops on ``clk`` and 427 on
 ``csr_clk``). This run used the pin script from before the fix of the output-stream pins (run 5), so
 107 of the east pins stood outside the die; placement is not affected beyond the output-stream port
-paths, which have margin, but the database is not routable and run 5's clock tree and routing continue
-from run 4.
+paths, which have margin, but the database is not routable, and the clock tree and routing of runs 5 and 6
+continue from run 4.
