@@ -36,8 +36,10 @@ proc place_edge {names edge layer low high} {
   if {$step < 2 * $pitch} {
     utl::error FLW 901 "$count pins do not fit on the $edge edge between $low and $high um"
   }
-  # a pin runs along its layer's direction, so that it takes one track of the edge
-  set size [expr {[$tech_layer getDirection] eq "HORIZONTAL" ? {0.4 0.048} : {0.048 0.4}}]
+  # a pin runs along its layer's direction at the layer's width, so that it takes one track of the edge;
+  # twice the width breaks the deck's rule against even multiples of the minimum width
+  set width [expr {[$tech_layer getWidth] / 1000.0}]
+  set size [expr {[$tech_layer getDirection] eq "HORIZONTAL" ? [list 0.4 $width] : [list $width 0.4]}]
   set index 0
   foreach name $names {
     set along [expr {$low + ($index + 0.5) * $step}]

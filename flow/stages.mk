@@ -11,6 +11,9 @@ export TNS_END_PERCENT = 20
 # timing is repaired after the tree and again on the extracted routed database by the ECO round, so global
 # routing goes straight on to the detailed router
 export SKIP_INCREMENTAL_REPAIR = 1
+# the kit has no antenna rules, yet the repair after global routing ran over 20 minutes without a result
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # streaming
