@@ -63,9 +63,78 @@ estimate.
      - see check log
      - 30,760 with macros
      - this table
+   * - 5
+     - revision of 23:59, as run 4
+     - clock tree with setup and hold repair
+     - -22.3
+     - -4,873
+     - 10.0 (margin met, both corners)
+     -
+     -
+     - 129,293 (6,068 hold buffers)
+     - 31,630 with macros
+     - r05_clock_tree.rst
+   * - 6
+     - revision of 23:59, as run 4
+     - global route stopped, 107 pins outside the die
+     -
+     -
+     -
+     -
+     -
+     - as run 5
+     -
+     - r06_routing.rst
+   * - 7
+     - revision of 23:59, as run 4
+     - global route; detailed routing not run; unrouted database streamed to GDS
+     - -22.3 (run 5)
+     - -4,873 (run 5)
+     - 10.0 (run 5)
+     - 0
+     - not routed
+     - 129,293
+     - 31,630 with macros
+     - r06_routing.rst
 
 Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
 8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair
 (-199.7 ps) ran from ``u_power_unit.outside_entry[0]`` through a fanout of 41 and a 40-bit ripple carry to
 ``u_power_unit.total[38]``; after repair the worst is again a lane's ``u_butterfly.gain_1`` register. The
 floorplan check passed: core 351.1 x 159.3 um, 55.0% utilization, eight chains.
+
+Runs 5 to 7 started from the placed database of run 4 through ``flow/stages.mk``, which adds the settings
+of the later stages to ``flow/config.mk``, so that no earlier stage ran again. Run 5 built the clock tree
+and repaired setup and hold in 23:40. Run 6 stopped in global routing on pins outside the die. Run 7 placed
+the pins again with the corrected script and routed globally with no overflow in 22 minutes, pin access
+included. Detailed routing was not started, since it was expected to take over an hour. The clock tree
+database was filled and streamed as the ``unrouted`` variant, and sign-off judged it.
+
+Sign-off of the unrouted layout
+-------------------------------
+
+``signoff run signoff/srsce.toml -D variant=unrouted`` ran in three parts: every group but the decks
+(``build/signoff/full-rest``), the decks (``build/signoff/full-decks``), and equivalence and structure again
+after the configuration listed the inserted scan and the constant outputs (``build/signoff/full-logic``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
+       macros, grid, goals
+   * - fail, layout not routed
+     - routing (129,970 of 129,970 signal nets open), lvs (the same opens)
+   * - error, no routed net to extract
+     - parasitics, slack, clocks, electrical, sdc, constrained, corners, exceptions, power, ir
+   * - fail, RTL changed since the layout's synthesis
+     - rtl (281 of 326 outputs and 9,869 of 10,264 registers differ)
+   * - fail, no recorded figures
+     - record
+   * - not applicable
+     - frozen, antenna, rebuilt, levels, faults
+
+Placement figures: 129,293 placed cells, 17,585 um2 of standard cells and 14,045 um2 of macros in a core of
+351.1 x 159.3 um (55,932 um2), 56.9% utilization.
