@@ -76,26 +76,27 @@ estimate.
      - r05_clock_tree.rst
    * - 6
      - revision of 23:59, as run 4
-     - global route stopped, 107 pins outside the die
-     -
-     -
-     -
-     -
-     -
-     - as run 5
-     -
-     - r06_routing.rst
-   * - 7
-     - revision of 23:59, as run 4
-     - global route; detailed routing not run; unrouted database streamed to GDS
-     - -22.3 (run 5)
-     - -4,873 (run 5)
-     - 10.0 (run 5)
+     - global route (first attempt stopped on 107 pins outside the die); detailed routing not run;
+       unrouted database streamed to GDS and signed off
+     - -22.5 (run 5 database)
+     - -1,480 (run 5 database)
+     - -4.9 at FF (run 5 database)
      - 0
-     - not routed
+     - 168 markers on a fifth of the die (pin widths), before routing
      - 129,293
      - 31,630 with macros
      - r06_routing.rst
+   * - 7
+     - frozen RTL, commit e84dcf6
+     - detailed placement, checks passed, 107 pins outside the die
+     - -2.4
+     - -5.1
+     - -17.0 (ideal clocks)
+     -
+     -
+     - 107,247
+     - 29,565 with macros
+     - r07_frozen_placement.rst
 
 Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
 8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair
@@ -103,10 +104,10 @@ Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 
 ``u_power_unit.total[38]``; after repair the worst is again a lane's ``u_butterfly.gain_1`` register. The
 floorplan check passed: core 351.1 x 159.3 um, 55.0% utilization, eight chains.
 
-Runs 5 to 7 started from the placed database of run 4 through ``flow/stages.mk``, which adds the settings
+Runs 5 and 6 started from the placed database of run 4 through ``flow/stages.mk``, which adds the settings
 of the later stages to ``flow/config.mk``, so that no earlier stage ran again. Run 5 built the clock tree
-and repaired setup and hold in 23:40. Run 6 stopped in global routing on pins outside the die. Run 7 placed
-the pins again with the corrected script and routed globally with no overflow in 22 minutes, pin access
+and repaired setup and hold in 23:40. Run 6 stopped in global routing on pins outside the die, placed the
+pins again with the corrected script and then routed globally with no overflow in 22 minutes, pin access
 included. Detailed routing was not started, since it was expected to take over an hour. The clock tree
 database was filled and streamed as the ``unrouted`` variant, and sign-off judged it.
 
