@@ -82,7 +82,7 @@ estimate.
      - -1,480 (run 5 database)
      - -4.9 at FF (run 5 database)
      - 0
-     - 168 markers on a fifth of the die (pin widths), before routing
+     - 0 on a fifth of the die, before routing (168 before the pin width fix)
      - 129,293
      - 31,630 with macros
      - r06_routing.rst
@@ -115,8 +115,9 @@ Sign-off of the unrouted layout
 -------------------------------
 
 ``signoff run signoff/srsce.toml -D variant=unrouted`` ran in three parts: every group but the decks
-(``build/signoff/full-rest``), the decks (``build/signoff/full-decks``), and equivalence and structure again
-after the configuration listed the inserted scan and the constant outputs (``build/signoff/full-logic``).
+(``build/signoff/full-rest``), the decks (``build/signoff/full-decks``), equivalence and structure again
+after the configuration listed the inserted scan and the constant outputs (``build/signoff/full-logic``),
+and drc again after the pin width fix (``build/signoff/full-drc``).
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +127,8 @@ after the configuration listed the inserted scan and the constant outputs (``bui
    * - pass
      - lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
        macros, grid, goals
+   * - pass after the pin width fix
+     - drc (123 of 612 windows; 168 markers before)
    * - fail, layout not routed
      - routing (129,970 of 129,970 signal nets open), lvs (the same opens)
    * - error, no routed net to extract

@@ -83,6 +83,15 @@ The clock tree database was filled (175,397 filler cells), connected to the supp
 merge). The final report's timing stopped at ``[ERROR EST-0005] Run global_route before estimating
 parasitics for global routing``, after the database, DEF and netlist had been written.
 
+DRC of the unrouted GDS
+-----------------------
+
+The first run of the deck found 108 ``M4.W.3`` and 60 ``M5.W.3`` markers on 123 of the die's 612 windows,
+all at the port pins, which ``flow/pins.tcl`` drew 0.048 um wide, twice the minimum width of M4 and M5.
+With the pins drawn at the layer's width (0.024 um), placed again on the unrouted database and streamed
+again, the deck found nothing on the same 123 windows in 11:32; 54,156 markers lie in the ten rules that
+stock blocks break too, which the check does not judge.
+
 Project checks
 --------------
 
