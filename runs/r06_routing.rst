@@ -72,8 +72,11 @@ case analysis alone, so the scan enable reaches all 15,916 scan flops and the se
 without a buffer. The flow's constraints must leave it free, as the sign-off modes fix it, so that placement
 buffers it. This needs a new placement.
 
-Detailed routing did not run. At this size it was expected to take over an hour on 8 threads, past the end
-of the session.
+After the route, the flow's antenna repair (``Repair antennas...``, then ``[WARNING GRT-0246] No diode with
+LEF class CORE ANTENNACELL found.``) ran for over 30 minutes without a result, although the kit has no
+antenna rules, so ``5_1_grt.odb`` was never written. ``flow/stages.mk`` now skips antenna repair. Detailed
+routing did not run. At this size it was expected to take over an hour on 8 threads, past the end of the
+session.
 
 Unrouted pass
 -------------
