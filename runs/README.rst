@@ -53,7 +53,7 @@ estimate.
      - 30,651 with macros
      - r03_placement.rst
    * - 4
-     - revision of 23:59 (lane and sequencer edits)
+     - commit 24a5edf (lane and sequencer edits)
      - detailed placement, ``make place`` from a clean synthesis, checks passed
      - -47.5
      - -8,378
@@ -64,7 +64,7 @@ estimate.
      - 30,760 with macros
      - this table
    * - 5
-     - revision of 23:59, as run 4
+     - commit 24a5edf, as run 4
      - clock tree with setup and hold repair
      - -22.3
      - -4,873
@@ -75,7 +75,7 @@ estimate.
      - 31,630 with macros
      - r05_clock_tree.rst
    * - 6
-     - revision of 23:59, as run 4
+     - commit 24a5edf, as run 4
      - global route (first attempt stopped on 107 pins outside the die); detailed routing not run;
        unrouted database streamed to GDS and signed off
      - -22.5 (run 5 database)

@@ -1,7 +1,7 @@
 Clock tree on the placed design
 ===============================
 
-This run built the clock tree on the placed database of run 4 (``make place`` of the revision of 23:59).
+This run built the clock tree on the placed database of run 4 (``make place`` of commit 24a5edf).
 The stage reads ``flow/stages.mk``, which adds its settings to ``flow/config.mk``, so that synthesis,
 floorplan and placement did not run again.
 
