@@ -20,7 +20,7 @@ $(FLOW_BUILD)/synth.key: FORCE
 	@$(call stage_key,$@,,design.json $(RTL_FILES) flow/config.mk flow/synth.tcl)
 
 $(FLOW_BUILD)/netlist.key: $(FLOW_BUILD)/synth.key FORCE
-	@$(call stage_key,$@,$<,constraints/srsce_func.sdc)
+	@$(call stage_key,$@,$<,constraints/srsce_func.sdc flow/flow.sdc)
 
 $(FLOW_BUILD)/floorplan.key: $(FLOW_BUILD)/netlist.key FORCE
 	@$(call stage_key,$@,$<,flow/config.mk flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
@@ -34,7 +34,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_BUILD)/synth.key
 
 # the constraints reach the database here, so a change to them needs no new synthesis
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_BUILD)/netlist.key $(FLOW_RESULTS)/1_2_yosys.v
-	cp constraints/srsce_func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp flow/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.key $(FLOW_RESULTS)/1_synth.odb

@@ -861,3 +861,11 @@ timed together. The functional mode has two exceptions.
    * - ``scan_out``, false
      - A scan output repeats the last flip-flop of its chain and is read only
        in the shift mode, where it is timed.
+
+The implementation flow reads the functional constraints with ``scan_en``
+left free, so that it buffers ``scan_en`` (about 16,000 loads) and repairs
+hold on the shift paths into the scan inputs, which case analysis would hide.
+It times ``scan_en`` over five ``clk`` or two ``csr_clk`` periods, less than
+the 5 ns of the shift mode, with hold on the launching edge. These
+multicycle paths exist only in the flow; sign-off judges the two modes with
+their own constraints, where ``scan_en`` is a constant.
