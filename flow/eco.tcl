@@ -27,8 +27,22 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
 repair_timing -hold -verbose -hold_margin 5
+# cells that the repairs left as they were are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO cells locked through the detailed placement: [llength $locked]"
 
 # the router keeps the wiring of nets whose pins stayed, so the wires of every net on a new, moved or
 # resized cell are taken off first

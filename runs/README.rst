@@ -97,6 +97,17 @@ estimate.
      - 107,247
      - 29,565 with macros
      - r07_frozen_placement.rst
+   * - 8
+     - frozen RTL, ``scan_en`` free in the flow's constraints
+     - placement, clock tree, global route; detailed routing stopped in its second iteration
+     - -2.9 placed, +0.2 after the tree
+     - -10.1 placed, 0 after the tree
+     - 10.0 after the tree (margin met, both corners)
+     - 0
+     - 21,312 after the first routing iteration
+     - 116,717 after the tree (6,752 hold buffers)
+     -
+     - r08_scan_enable.rst
 
 Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
 8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair
