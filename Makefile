@@ -95,10 +95,12 @@ eco: $(ECO_RESULTS)/6_final.gds
 SIGNOFF_VARIANT ?= eco
 SIGNOFF_RESULTS = $(FLOW_BUILD)/results/asap7/srsce/$(SIGNOFF_VARIANT)
 SIGNOFF_THREADS ?= 8
+# --record renews runs/signoff.csv with the run's figures
+SIGNOFF_FLAGS ?=
 
 signoff: $(SIGNOFF_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/srsce.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_THREADS) --out build/signoff/full || status=1; \
+	signoff run signoff/srsce.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	CLOCKS_DATABASE=$(SIGNOFF_RESULTS)/6_final.odb $(MAKE) check-clocks || status=1; \
 	$(MAKE) check-slvt CHECK_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
 	$(MAKE) check-xprop CHECK_NETLIST=$(SIGNOFF_RESULTS)/6_final.v || status=1; \
