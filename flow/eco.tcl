@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+repair_clock_pin_slew
 repair_design -verbose
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
 repair_timing -hold -verbose -hold_margin 5
