@@ -26,6 +26,33 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 repair_clock_pin_slew
+
+# a buffer at every switching port: the repairs of placement took the port buffers of some scan ports away
+# (run 9: scan_in[7], scan_out[4] to scan_out[6] met logic directly)
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^TIE} $master]} {
+      set direct 0
+      break
+    }
+    if {![regexp {^BUF} $master]} {
+      set direct 1
+    }
+  }
+  if {$direct && [llength [$net getITerms]] > 0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "ports given a buffer: $port_buffers"
 repair_design -verbose
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
 repair_timing -hold -verbose -hold_margin 5
