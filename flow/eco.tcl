@@ -47,7 +47,11 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$direct && [llength [$net getITerms]] > 0} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      error "no timing net for port [$bterm getName]"
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $sta_net \
       -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
     incr port_buffers
   }
