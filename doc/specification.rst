@@ -774,8 +774,8 @@ flow (``runs/``), on the frozen RTL, gives the sizes below.
      - 54,750 um2
    * - core width and height at 2.2:1
      - 347.1 x 157.4 um
-   * - die, with a 2 um margin
-     - 351.1 x 161.4 um
+   * - die, with a 2 um margin, on the routing grid (sign-off of run 9)
+     - 351.1 x 161.8 um
 
 The ten SRAMs stand in one row along the south core edge, in five facing
 pairs from west to east: lane 0 (W0, T0), lane 1 (W1, T1), the shared pair

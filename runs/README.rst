@@ -108,6 +108,17 @@ estimate.
      - 116,717 after the tree (6,752 hold buffers)
      -
      - r08_scan_enable.rst
+   * - 9
+     - frozen RTL, clean checkout of commit 0e3fbbf
+     - GDS, whole sign-off in both modes; ECO round started
+     - -30.9 (sign-off, SS)
+     - -377.9 (sign-off, SS)
+     - +2.1 (sign-off, FF)
+     - 0
+     - 0 after 7 router iterations; sign-off drc clean
+     - 116,840
+     - 30,533 with macros
+     - r09_release.rst
 
 Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
 8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair
