@@ -196,8 +196,8 @@ Sign-off
 round, in both modes (``func`` and ``shift``) at SS, TT and FF, in 37 minutes (drc 36:45 of it, on 123
 of 612 windows). ``runs/signoff.csv`` holds its figures. Its verdict was FAIL only because the pending list
 still held the rows of the unrouted pass: every check failed only on rows under which nothing failed any
-more, except three that stayed open. The list now holds those three; the same command was started again
-with it as ``build/signoff/full2``.
+more, except three that stayed open. The list now holds those three, and the same command ran again with it
+(``build/signoff/full2``).
 
 .. list-table::
    :header-rows: 1
@@ -268,4 +268,9 @@ ECO round
 hold, -377.9 ps in all, as sign-off read it. It buffered four ports and one clock leaf (two COEF read-data
 registers at 61.3 ps of clock slew at SS), fixed four slew violations with four buffers, resized 52 cells
 for setup (+0.1 ps by the round's estimate) and inserted 16 hold buffers (+5.1 ps). 116,790 cells stayed
-locked through the detailed placement and 242 nets were routed again.
+locked through the detailed placement and 242 nets were to be routed again.
+
+The round's detailed route loads the whole design, as the first routing did: 20 minutes in, at 40 GB, the
+kernel's out-of-memory killer ended it while the second sign-off run shared the machine (the round had been
+held since its router reached 33.7 GB). The round needs the machine to itself and about 50 minutes from
+the routed database to its GDS; it has not yet finished, so its layout has not been signed off.
