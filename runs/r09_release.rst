@@ -187,7 +187,8 @@ Own checks on the routed database
      - 205.5, 13.9
 
 ``make check-slvt``: 1,740 of 116,840 cells SLVT (1.49%). ``make check-xprop`` on ``6_final.v``: no unknown
-control output in 818 cycles after reset.
+control output in 818 cycles after reset. ``make check-scan`` on ``6_final.odb``: 2,325 bits through each
+of the eight chains (16,250 flops) with none wrong, in 21 minutes.
 
 Sign-off
 --------
