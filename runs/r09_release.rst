@@ -197,8 +197,9 @@ Sign-off
 round, in both modes (``func`` and ``shift``) at SS, TT and FF, in 37 minutes (drc 36:45 of it, on 123
 of 612 windows). ``runs/signoff.csv`` holds its figures. Its verdict was FAIL only because the pending list
 still held the rows of the unrouted pass: every check failed only on rows under which nothing failed any
-more, except three that stayed open. The list now holds those three, and the same command ran again with it
-(``build/signoff/full2``).
+more, except three that stayed open. The list now holds those three, and the same command ran again with it at
+6 jobs (``build/signoff/full2``, 47 minutes): **SIGNOFF OPEN**, 24 checks passed, open rtl, slack and
+electrical, with the same figures.
 
 .. list-table::
    :header-rows: 1
