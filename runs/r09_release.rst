@@ -1,8 +1,9 @@
 Run 9: the frozen RTL from a clean checkout to GDS and sign-off
 ================================================================
 
-Run 9 is ``make final`` on a clean clone of commit ``0e3fbbf`` (later commits change only the ECO round,
-the ``signoff`` target and run records), with ``build/`` empty and 8 threads, followed by the ECO round and
+Run 9 is ``make final`` on a clean clone of commit ``0e3fbbf`` (later commits change the ECO round, the
+``signoff`` target, the open list and documents, none of which a stage up to the GDS reads), with
+``build/`` empty and 8 threads, followed by the ECO round and
 the whole sign-off run. It is the first run to route the design in detail.
 
 Stage times
