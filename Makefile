@@ -55,7 +55,7 @@ ORFS_LATE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 ECO_RESULTS := $(FLOW_BUILD)/results/asap7/srsce/eco
 
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/place.key FORCE
-	@$(call stage_key,$@,$<,flow/stages.mk flow/cts.tcl flow/cts_repair.tcl flow/port_buffers.tcl)
+	@$(call stage_key,$@,$<,flow/stages.mk flow/cts.tcl flow/cts_repair.tcl flow/clock_slew.tcl flow/port_buffers.tcl)
 
 $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.key FORCE
 	@$(call stage_key,$@,$<,flow/stages.mk)
@@ -135,7 +135,7 @@ picture: $(FLOW_RESULTS)/3_place.odb
 picture-final: $(SIGNOFF_RESULTS)/6_final.gds
 	$(ORFS_LATE) FLOW_VARIANT=$(SIGNOFF_VARIANT) PICTURE_STAGE=6_final run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=6_picture
 
-bumps: $(FLOW_RESULTS)/3_place.odb
+bumps: $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bumps.tcl RUN_LOG_NAME_STEM=3_bumps
 
 clean-flow:

@@ -1,8 +1,8 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/2_floorplan.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# bumps every 50 um on each rail, VSS offset by 25 um both ways, fed where the M9 straps run under a 16 um pad
+# M9 straps by rail
 set straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
@@ -13,7 +13,10 @@ foreach net {VDD VSS} {
     }
   }
 }
-foreach net {VDD VSS} first_row {25.0 50.0} {
+
+# bumps every 50 um on each rail, VSS offset by 25 um both ways
+# A 16 um pad covers the pair of M9 straps of its column, so each strap under it is fed at three points.
+foreach net {VDD VSS} first_row {42.0 17.0} {
   set points {}
   foreach strap [lsort -real -index 0 [dict get $straps $net]] {
     lassign $strap x low high

@@ -20,7 +20,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 CORE_UTILIZATION 54} {
+foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 DIE_AREA {0 0 351.397 161.892}} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $value} {
     fail "setting $name is not $value"
   }

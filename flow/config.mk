@@ -27,9 +27,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.4545
-export CORE_MARGIN = 2
+# the outline that 54% utilization and 2.2:1 gave the netlist at the RTL freeze, kept fixed since
+export DIE_AREA = 0 0 351.397 161.892
+export CORE_AREA = 2.052 2.160 349.380 159.840
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

@@ -339,6 +339,14 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# clock pins over the slew limit
+# routing slows a clock edge beyond the estimate here, so the limit is 50 ps at SS against sign-off's 60 ps at
+# TT (u_seq.pack read 75.4 ps here and 66.3 ps at TT once routed)
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+estimate_parasitics -placement
+repair_clock_pin_slew 50.0
+estimate_parasitics -placement
+
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
