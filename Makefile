@@ -64,7 +64,7 @@ $(FLOW_BUILD)/final.key: $(FLOW_BUILD)/route.key FORCE
 	@$(call stage_key,$@,$<,flow/stages.mk flow/final_rc.tcl)
 
 $(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/final.key FORCE
-	@$(call stage_key,$@,$<,flow/stages.mk flow/eco.tcl flow/clock_slew.tcl flow/port_buffers.tcl)
+	@$(call stage_key,$@,$<,flow/stages.mk flow/eco.tcl flow/hold_swap.tcl flow/clock_slew.tcl flow/port_buffers.tcl)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.key $(FLOW_RESULTS)/3_place.odb
 	$(ORFS_LATE) do-cts

@@ -806,13 +806,18 @@ Power grid
 
 Standard-cell rails run on M1 and M2 at the 0.54 um row pitch, with straps on
 M5 and M6 every 5.4 um and a mesh on M7 (10.8 um), M8 (25 um) and M9 (50 um).
-M8 and M9 carry only power, and the M9 straps are the tile's supply pins,
-VDD and VSS 25 um apart. The SRAMs are strapped on M5 over their M4 supply
-pins. The M6 to M7 and M8 to M9 vias use cut pitches of 0.078 um and
-0.114 um, because the default arrays break the spacing rules. For static IR
-drop each rail is fed at bumps 50 um apart, VDD and VSS offset by 25 um, as
-source points on the M9 straps under a 16 um pad, with 4 mW in each SRAM. The
-limit is 3% per rail.
+M8 and M9 carry only power, and the M9 straps are the tile's supply pins. On
+M8 and M9 each rail has a pair of 2 um straps, the widest the layers allow,
+8 um apart in each M9 column and 6 um apart in each M8 row, because a single
+strap left 3.98% of drop on VSS. The M9 columns are centred on the core, VSS
+at x = 11.2 um plus multiples of 50 um and VDD 25 um east of each. The SRAMs
+are strapped on M5 over their M4 supply pins. The M6 to M7 and M8 to M9 vias
+use cut pitches of 0.078 um and 0.114 um, because the default arrays break the
+spacing rules. For static IR drop each rail is fed at bumps 50 um apart, VDD
+and VSS offset by 25 um, with the array centred on the core (VSS rows at y =
+17, 67 and 117 um, VDD rows at 42, 92 and 142 um). Each bump is a 16 um pad
+over the pair of straps of its column, modelled as three source points on
+each strap, with 4 mW in each SRAM. The limit is 3% per rail.
 
 Clocks
 ~~~~~~

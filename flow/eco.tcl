@@ -32,13 +32,22 @@ source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 restore_port_buffers eco_port_buffer
 repair_design -verbose
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
-repair_timing -hold -verbose -hold_margin 5
-# cells that the repairs left as they were are locked, so that only new and resized cells move
+# hold first by slower flavours, which need no new wire, and by buffers only for endpoints still within
+# 3 ps, the largest gap seen between this extraction and sign-off's on a hold path (run 10, scan_in[2])
+source $::env(FLOW_SCRIPTS)/hold_swap.tcl
+repair_hold_by_flavour 5.0 20.0
+repair_timing -hold -verbose -hold_margin 3
+# cells that the repairs left as they were, or only swapped for another flavour, are locked, so that only
+# new and resized cells move
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {_ASAP7_75t} stem
+  return $stem
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]} {
+      [footprint [lindex [dict get $before $name] 2]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -51,13 +60,16 @@ foreach inst $locked {
 puts "ECO cells locked through the detailed placement: [llength $locked]"
 
 # the router keeps the wiring of nets whose pins stayed, so the wires of every net on a new, moved or
-# resized cell are taken off first
+# resized cell are taken off first; a cell that only changed flavour kept its pins
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x y master
+    lassign [$inst getLocation] now_x now_y
+    if {$x == $now_x && $y == $now_y && [footprint $master] eq [footprint [[$inst getMaster] getName]]} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -215,3 +215,45 @@ libraries as a third corner (``CORNERS=typ``). The proposed grid was built by ``
 Not run here: sign-off ``ir`` with ``power.sources`` (run 10's record gives it on the routed layout);
 the workload's activity in the flow's analysis; routing, DRC and LVS of the proposed grid; run 9's routed
 database, which is gone. The placed database has no clock tree or hold buffers.
+
+Paired M8 and M9 straps
+-----------------------
+
+Sign-off's ``ir`` check on run 10's routed layout read 3.98% on VSS and 2.11% on VDD, fed at the bump
+points. Its solver gives every layer from M5 to M9 about 0.4 ohm a square, so M8 and M9, with one 1.6 um
+strap a rail every 25 and 50 um, are as resistive as the fine straps below them, and the drop is spread
+over the whole die rather than at one spot (VSS read 20 to 25 mV over the macro row and 8 mV at the top
+bump row). The south 44 um had no VSS bump row, since the rows stood at y = 25, 75 and 125 um for VDD and
+50, 100 and 150 um for VSS.
+
+The grid was rebuilt on copies of run 10's routed database (``pdngen -ripup``, then ``pdngen`` with each
+candidate script) and solved with ``analyze_power_grid`` at the layer resistances, instance powers and
+source boxes that sign-off's ``ir`` check used for the release. Sources for the paired straps were the
+points that ``flow/bumps.tcl`` prints for that grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VSS
+     - VDD
+   * - run 10 (M8 and M9 at 1.6 um, one strap a rail)
+     - 3.98%
+     - 2.11% (sign-off)
+   * - M5 and M6 at 2.7 um, M7 centred (the earlier proposal)
+     - 3.32%
+     - not run
+   * - two 2 um straps a rail on M8 and M9, bump rows as before
+     - 1.67%
+     - 1.13%
+   * - the same, with the bump array centred on the core
+     - 1.16%
+     - 1.31%
+
+The layers allow at most 2 um (PDN-0107 for 4 um), and pdngen drops a strap that stands 2 um from
+another, so each rail has two straps 8 um apart in every M9 column and 6 um apart in every M8 row. A 16 um
+pad covers both straps of its column. The bump array keeps its 50 um pitch and 25 um offset and is centred
+on the core: VSS columns at x = 11.2 um plus multiples of 50, VDD 25 um east of them, VSS rows at y = 17,
+67 and 117 um and VDD rows at 42, 92 and 142 um. Nothing changes below M8, so signal routing is untouched,
+and the M5 and M6 proposal was dropped. The change is in ``flow/pdn.tcl`` and ``flow/bumps.tcl``, and the
+new points are in ``signoff/srsce.toml``.
