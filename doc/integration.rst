@@ -64,18 +64,22 @@ along the edges are measured from the south-west corner of the die.
      - 17
      - 187.6 to 341.1 um
 
-The supply pins are the M9 straps of ``VDD`` and ``VSS``. They are 1.6 um
-wide and run north to south over the full core height, every 50 um for each
-net. The first ``VSS`` strap is centred 6 um east of the core's west edge and
-each ``VDD`` strap 25 um east of a ``VSS`` strap, which gives seven straps of
-each net. The M8 straps below them, 1.6 um wide and running east to west every
-25 um for each net, lie under the LEF's M8 obstruction.
+The supply pins are the M9 straps of ``VDD`` and ``VSS``. They are 2 um
+wide and run north to south over the full core height, in pairs 8 um apart
+(centre to centre), one pair of each net every 50 um. The first ``VSS`` pair
+is centred at x = 11.2 um on the die, 9.2 um east of the core's west edge, and
+each ``VDD`` pair 25 um east of a ``VSS`` pair, which gives seven pairs of
+each net. The M8 straps below them, also 2 um wide and in pairs 6 um apart,
+run east to west every 25 um for each net and lie under the LEF's M8
+obstruction.
 
 The drop figures below hold for bumps placed as the tile's drop analysis
-places them: one bump of each net every 50 um over its M9 straps, ``VDD`` at 25, 75
-and 125 um and ``VSS`` at 50, 100 and 150 um from the south die edge, so that
-the two nets are offset by 25 um both ways. Each bump is a 16 um pad, modelled
-as three feed points 6 um apart along the strap. This is 21 bumps of each net.
+places them: one bump of each net every 50 um over the centre of each pair of
+M9 straps, ``VSS`` at 17, 67 and 117 um and ``VDD`` at 42, 92 and 142 um
+from the south die edge, so that the two nets are offset by 25 um both ways
+and the array is centred on the core. Each bump is a 16 um pad over
+both straps of its pair, modelled as three feed points 6 um apart along each
+strap. This is 21 bumps of each net.
 A chip bump map that differs needs the tile's drop to be analysed again.
 
 Clocks
