@@ -61,7 +61,7 @@ puts "ECO cells locked through the detailed placement: [llength $locked]"
 
 # the router keeps the wiring of nets whose pins stayed, so the wires of every net on a new, moved or
 # resized cell are taken off first; a cell that only changed flavour kept its pins
-set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -71,6 +71,29 @@ foreach inst [$block getInsts] {
       continue
     }
   }
+  lappend changed $inst
+}
+# a cell placed beside a routed pin can take away that pin's access points, and the router then stops with
+# DRT-1231 on a net that was not touched (run 11: the SE pin of a register beside the round's hold buffer), so
+# the nets of every cell within 2 um of a changed cell are rerouted too
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set cells $changed
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] - $margin}]
+  set x_max [expr {[$box xMax] + $margin}]
+  set y_min [expr {[$box yMin] - $margin}]
+  set y_max [expr {[$box yMax] + $margin}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max && [$other_box yMax] >= $y_min &&
+        [$other_box yMin] <= $y_max && ![[$other getMaster] isBlock]} {
+      lappend cells $other
+    }
+  }
+}
+set touched [dict create]
+foreach inst $cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -78,7 +101,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO nets rerouted: [dict size $touched]"
+puts "ECO cells changed: [llength $changed], nets rerouted: [dict size $touched]"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
