@@ -30,11 +30,15 @@ repair_clock_pin_slew
 # ports that the repairs of placement left without a buffer
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 restore_port_buffers eco_port_buffer
-repair_design -verbose
+
+# slew by faster flavours of the drivers, which need no new wire; a buffer that repair_design put on a
+# scan-enable net in run 11 sent every register pin of that net back to the router, which found no access
+# point for one of them among the routed wires around it (DRT-1231)
+source $::env(FLOW_SCRIPTS)/hold_swap.tcl
+repair_slew_by_flavour $::env(REPORTS_DIR)/6_eco_slew.rpt
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
 # hold first by slower flavours, which need no new wire, and by buffers only for endpoints still within
 # 3 ps, the largest gap seen between this extraction and sign-off's on a hold path (run 10, scan_in[2])
-source $::env(FLOW_SCRIPTS)/hold_swap.tcl
 repair_hold_by_flavour 5.0 20.0
 repair_timing -hold -verbose -hold_margin 3
 # cells that the repairs left as they were, or only swapped for another flavour, are locked, so that only

@@ -82,3 +82,46 @@ proc repair_hold_by_flavour {hold_margin setup_margin} {
   utl::info FLW 941 "hold repaired by flavour: $swaps swaps, [llength $targets] endpoints, $left left"
   return $left
 }
+
+# Slew repair by flavour: the driver of each net with a pin over its slew limit is swapped to a faster flavour
+# while any pin of the net is over the limit.
+proc faster_flavour {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $flavour]
+  if {$next eq "" || [[ord::get_db] findMaster $stem$next] eq "NULL"} {
+    return ""
+  }
+  return $stem$next
+}
+
+proc repair_slew_by_flavour {report} {
+  report_check_types -max_slew -violators > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set drivers {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      foreach pin [get_pins -quiet $name] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          if {[lsearch -exact $drivers $inst] < 0} {
+            lappend drivers $inst
+          }
+        }
+      }
+    }
+  }
+  set swaps 0
+  foreach inst $drivers {
+    while {[set faster [faster_flavour [[$inst getMaster] getName]]] ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      incr swaps
+      puts "slew: [$inst getName] to $faster"
+    }
+  }
+  utl::info FLW 942 "slew repaired by flavour: $swaps swaps on [llength $drivers] drivers"
+  return $swaps
+}
