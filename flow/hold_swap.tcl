@@ -104,7 +104,7 @@ proc repair_slew_by_flavour {report} {
   set drivers {}
   foreach line $lines {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      foreach pin [get_pins -quiet $name] {
+      foreach pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] {
         foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
           set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
           if {[lsearch -exact $drivers $inst] < 0} {
