@@ -37,10 +37,11 @@ restore_port_buffers eco_port_buffer
 source $::env(FLOW_SCRIPTS)/hold_swap.tcl
 repair_slew_by_flavour $::env(REPORTS_DIR)/6_eco_slew.rpt
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
-# hold first by slower flavours, which need no new wire, and by buffers only for endpoints still within
-# 3 ps, the largest gap seen between this extraction and sign-off's on a hold path (run 10, scan_in[2])
+# hold by slower flavours only, which need no new wire
+# A hold buffer sends the round to the router, which loads the whole block (41 GB on 8 threads) and stopped
+# in all three attempts on run 11 with DRT-1231 on the scan-enable pin of lanes[1].u_lane/read_word[38], a
+# net that no attempt had touched. What flavours leave is reported as open.
 repair_hold_by_flavour 5.0 20.0
-repair_timing -hold -verbose -hold_margin 3
 # cells that the repairs left as they were, or only swapped for another flavour, are locked, so that only
 # new and resized cells move
 proc footprint {master} {
