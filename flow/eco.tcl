@@ -20,8 +20,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# repairs on the extracted timing
+# slew and hold by flavours, which need no new wire
+# These run before the incremental global route is opened, since the global router drops the wires of every
+# net on a cell that changes master inside it, and the detailed router would then have to take them (run 11:
+# 44 nets left open). A buffer sends the round to the router, which loads the whole block (41 GB on 8
+# threads) and stopped in all three attempts on run 11 with DRT-1231 on the scan-enable pin of
+# lanes[1].u_lane/read_word[38], a net that no attempt had touched, so the round adds no slew or hold
+# buffer, and what flavours leave is reported as open.
 remove_fillers
+source $::env(FLOW_SCRIPTS)/hold_swap.tcl
+repair_slew_by_flavour $::env(REPORTS_DIR)/6_eco_slew.rpt
+repair_hold_by_flavour 5.0 20.0
+set wired {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
+}
+
+# repairs that add cells
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
@@ -30,18 +47,7 @@ repair_clock_pin_slew
 # ports that the repairs of placement left without a buffer
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 restore_port_buffers eco_port_buffer
-
-# slew by faster flavours of the drivers, which need no new wire; a buffer that repair_design put on a
-# scan-enable net in run 11 sent every register pin of that net back to the router, which found no access
-# point for one of them among the routed wires around it (DRT-1231)
-source $::env(FLOW_SCRIPTS)/hold_swap.tcl
-repair_slew_by_flavour $::env(REPORTS_DIR)/6_eco_slew.rpt
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
-# hold by slower flavours only, which need no new wire
-# A hold buffer sends the round to the router, which loads the whole block (41 GB on 8 threads) and stopped
-# in all three attempts on run 11 with DRT-1231 on the scan-enable pin of lanes[1].u_lane/read_word[38], a
-# net that no attempt had touched. What flavours leave is reported as open.
-repair_hold_by_flavour 5.0 20.0
 # cells that the repairs left as they were, or only swapped for another flavour, are locked, so that only
 # new and resized cells move
 proc footprint {master} {
@@ -104,6 +110,12 @@ foreach inst $cells {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# a net that lost its wire in the round goes to the router too
+foreach net $wired {
+  if {[$net getWire] eq "NULL"} {
+    dict set touched [$net getName] $net
   }
 }
 puts "ECO cells changed: [llength $changed], nets rerouted: [dict size $touched]"
