@@ -130,6 +130,17 @@ estimate.
      - 115,474
      - 30,533 with macros
      - r10_closure.rst, release_1.0.rst
+   * - 11
+     - frozen RTL, synthesis without opt_mem and memory_dff; clean checkout of commit 908bc78
+     - GDS, ECO round by threshold-voltage swaps only, whole sign-off in both modes (SIGNOFF OPEN, hold)
+     - +3.3 (sign-off, SS)
+     - 0
+     - -8.8 (sign-off, FF)
+     - 0
+     - 0 after 7 router iterations
+     - 115,112
+     - 30,496 with macros
+     - r11_closure.rst
 
 Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
 8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair

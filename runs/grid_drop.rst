@@ -257,3 +257,7 @@ on the core: VSS columns at x = 11.2 um plus multiples of 50, VDD 25 um east of 
 67 and 117 um and VDD rows at 42, 92 and 142 um. Nothing changes below M8, so signal routing is untouched,
 and the M5 and M6 proposal was dropped. The change is in ``flow/pdn.tcl`` and ``flow/bumps.tcl``, and the
 new points are in ``signoff/srsce.toml``.
+
+Run 11 was built with the paired straps. Sign-off's ``ir`` check on its routed layout after the ECO round,
+fed at the 126 points a rail of ``make bumps``, read 1.05% (7.4 mV) on VSS at lane 3's tap SRAM and 1.36%
+(9.5 mV) on VDD, against 3% (``runs/r11_closure.rst``).
