@@ -23,10 +23,7 @@ foreach inst [$block getInsts] {
 # slew and hold by flavours, which need no new wire
 # These run before the incremental global route is opened, since the global router drops the wires of every
 # net on a cell that changes master inside it, and the detailed router would then have to take them (run 11:
-# 44 nets left open). A buffer sends the round to the router, which loads the whole block (41 GB on 8
-# threads) and stopped in all three attempts on run 11 with DRT-1231 on the scan-enable pin of
-# lanes[1].u_lane/read_word[38], a net that no attempt had touched, so the round adds no slew or hold
-# buffer, and what flavours leave is reported as open.
+# 44 nets left open).
 remove_fillers
 source $::env(FLOW_SCRIPTS)/hold_swap.tcl
 repair_slew_by_flavour $::env(REPORTS_DIR)/6_eco_slew.rpt
@@ -48,6 +45,12 @@ repair_clock_pin_slew
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 restore_port_buffers eco_port_buffer
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
+# what flavours leave of hold is mended by buffers, to a margin over this extraction: sign-off's extraction
+# read both of run 11's remaining input paths 3.5 ps worse than this one (u_axis_in.incoming -5.2 against
+# -8.8 ps, u_axis_in.data[112] +3.0 against -0.5 ps at FF), and a block's hold reads a few ps worse again in
+# a top's flat timing, so the round repairs to 8 ps here (10 ps asked for 190 buffers on run 11, nearly all
+# on scan shift paths between 5 and 10 ps)
+repair_timing -hold -verbose -hold_margin 8
 # cells that the repairs left as they were, or only swapped for another flavour, are locked, so that only
 # new and resized cells move
 proc footprint {master} {
@@ -84,27 +87,8 @@ foreach inst [$block getInsts] {
   }
   lappend changed $inst
 }
-# a cell placed beside a routed pin can take away that pin's access points, and the router then stops with
-# DRT-1231 on a net that was not touched (run 11: the SE pin of a register beside the round's hold buffer), so
-# the nets of every cell within 2 um of a changed cell are rerouted too
-set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set cells $changed
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] - $margin}]
-  set x_max [expr {[$box xMax] + $margin}]
-  set y_min [expr {[$box yMin] - $margin}]
-  set y_max [expr {[$box yMax] + $margin}]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= $x_min && [$other_box xMin] <= $x_max && [$other_box yMax] >= $y_min &&
-        [$other_box yMin] <= $y_max && ![[$other getMaster] isBlock]} {
-      lappend cells $other
-    }
-  }
-}
 set touched [dict create]
-foreach inst $cells {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -118,6 +102,34 @@ foreach net $wired {
     dict set touched [$net getName] $net
   }
 }
+# On run 11's routed database the router finds no access point for these pins whenever it has to reconnect
+# them, though no round touched them (DRT-1231): the first at 30 to 40% of the first pass in every attempt,
+# the second in the third pass of a round that rerouted 5,310 nets. Their nets are rerouted from the start,
+# which has the router analyse their cells' pin access afresh, when the router runs at all. A name that is not
+# in the database is skipped.
+set inaccessible_pins {
+  {lanes\[1\].u_lane/read_word\[38\]$_DFFE_PP_/SE}
+  {lanes\[0\].u_lane/inputs\[3\]\[27\]$_DFF_P_/D}
+}
+proc pin_net {block pin} {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+foreach pin [expr {[dict size $touched] > 0 ? $inaccessible_pins : {}}] {
+  set net [pin_net $block $pin]
+  if {$net eq "NULL"} {
+    puts "ECO: pin $pin is not in this database"
+  } else {
+    dict set touched [$net getName] $net
+  }
+}
 puts "ECO cells changed: [llength $changed], nets rerouted: [dict size $touched]"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -125,9 +137,43 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
-# the router loads the whole block even for a few nets, so it runs only where the round changed a net
-if {[dict size $touched] > 0} {
+# The router loads the whole block even for a few nets, so it runs only where the round changed a net.
+# On a routed block it can stop with DRT-1231 (a pin without an access point) on a net that the round did not
+# touch (run 11: the scan-enable pin of lanes[1].u_lane/read_word[38], in every attempt). That pin's net then
+# loses its wire and the router runs again, up to four times; the guides stay in the database from the first
+# route.
+proc eco_detailed_route_once {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+proc eco_detailed_route {block} {
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set log [file join $::env(LOG_DIR) 6_eco_route_$attempt.log]
+    if {![catch {tee -file $log eco_detailed_route_once} error]} {
+      puts "ECO detailed route done in attempt $attempt"
+      return
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![string match *DRT-1231* $error] || [llength $pins] == 0} {
+      error "ECO detailed route stopped in attempt $attempt: $error"
+    }
+    foreach {line pin} $pins {
+      set net [pin_net $block $pin]
+      if {$net eq "NULL"} {
+        error "ECO detailed route: no net for pin $pin"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "ECO attempt $attempt: DRT-1231 on $pin, wire of [$net getName] taken off"
+    }
+  }
+  error "ECO detailed route stopped with DRT-1231 in four attempts"
+}
+if {[dict size $touched] > 0} {
+  eco_detailed_route $block
 }
 
 # fill and supplies
