@@ -102,15 +102,33 @@ foreach net $wired {
     dict set touched [$net getName] $net
   }
 }
-# On run 11's routed database the router finds no access point for these pins whenever it has to reconnect
-# them, though no round touched them (DRT-1231): the first at 30 to 40% of the first pass in every attempt,
-# the second in the third pass of a round that rerouted 5,310 nets. Their nets are rerouted from the start,
-# which has the router analyse their cells' pin access afresh, when the router runs at all. A name that is not
-# in the database is skipped.
-set inaccessible_pins {
-  {lanes\[1\].u_lane/read_word\[38\]$_DFFE_PP_/SE}
-  {lanes\[0\].u_lane/inputs\[3\]\[27\]$_DFF_P_/D}
+puts "ECO cells changed: [llength $changed], nets changed: [dict size $touched]"
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
+global_route -end_incremental
+# On run 11's routed database the router, rerouting only the changed nets, stopped with DRT-1231 (a pin
+# without an access point) on pins that no round touched, in six attempts: on the scan-enable pin of
+# lanes[1].u_lane/read_word[38] at 30 to 40% of the first pass, and, once that pin's net was rerouted too, on
+# another pin in the third pass, where the router rips up every net of a tile with a violation (the D pin of
+# lanes[0].u_lane/inputs[3][27], the scan-enable pin of lanes[0].u_lane/line[25][0]). Each attempt cost 10 to
+# 45 minutes at the memory of a full route. Once the router has to run, every signal net therefore loses its
+# wire and the block is routed again from the global route's guides, which the database keeps, as the full
+# route did without that stop.
+if {[dict size $touched] > 0} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "ECO nets rerouted: $rerouted"
+}
+# The router runs only where the round changed a net. Should it still stop with DRT-1231, that pin's net loses
+# its wire and the router runs again, up to four times.
 proc pin_net {block pin} {
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   if {$inst eq "NULL"} {
@@ -122,26 +140,6 @@ proc pin_net {block pin} {
   }
   return [$iterm getNet]
 }
-foreach pin [expr {[dict size $touched] > 0 ? $inaccessible_pins : {}}] {
-  set net [pin_net $block $pin]
-  if {$net eq "NULL"} {
-    puts "ECO: pin $pin is not in this database"
-  } else {
-    dict set touched [$net getName] $net
-  }
-}
-puts "ECO cells changed: [llength $changed], nets rerouted: [dict size $touched]"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-# The router loads the whole block even for a few nets, so it runs only where the round changed a net.
-# On a routed block it can stop with DRT-1231 (a pin without an access point) on a net that the round did not
-# touch (run 11: the scan-enable pin of lanes[1].u_lane/read_word[38], in every attempt). That pin's net then
-# loses its wire and the router runs again, up to four times; the guides stay in the database from the first
-# route.
 proc eco_detailed_route_once {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }

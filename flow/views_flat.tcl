@@ -85,6 +85,9 @@ if {$task in {func shift}} {
       return [::views_COMMAND {*}$args]
     }]
   }
+  # the parasitics come first: the constraints take each clock's port budget from the register nearest the
+  # mean clock arrival when they are read, and without the wires that choice would fall on another register
+  read_spef $views/srsce_$corner.spef
   set ::unmatched {}
   set ::clock_tree_built 1
   read_sdc $views/srsce_$task.sdc
@@ -92,7 +95,6 @@ if {$task in {func shift}} {
     rename ::$command {}
     rename ::views_$command ::$command
   }
-  read_spef $views/srsce_$corner.spef
   report_parasitic_annotation -report_unannotated > annotation_${corner}_$task.rpt
   set file [open annotation_${corner}_$task.rpt]
   set annotation [read $file]
