@@ -10,9 +10,10 @@ and registers are defined in the Specification of the SRS channel estimator
 tile and the Interface of the SRS channel estimator tile. This document gives
 what the chip needs to place, clock, power and time the tile.
 
-Layout figures are those of release 1.0, the routed layout of run 10 before
-its ECO round, as recorded in Run 10 and Release 1.0 (``runs/``). The release
-is not signed off (see Status).
+Layout figures are those of the signed-off layout, run 12 (run 11's routed
+block after its ECO round, routed again), as recorded in Run 12 (``runs/``),
+except where a figure names release 1.0, the routed layout of run 10 before its
+ECO round (Release 1.0, ``runs/``), which is not signed off.
 
 Abstract
 --------
@@ -117,7 +118,7 @@ insertion delay is that mean arrival, so that the tile's registers are clocked
 together with those of the demapper and the weight block. The tile balances
 its ``csr_clk`` tree to its ``clk`` tree.
 
-.. list-table:: Insertion delay of the tile, release 1.0 (ps)
+.. list-table:: Insertion delay of the tile, run 12 (ps)
    :header-rows: 1
    :widths: 46 10 10 10 24
 
@@ -127,31 +128,31 @@ its ``csr_clk`` tree to its ``clk`` tree.
      - FF
      - measured by
    * - ``clk``, mean arrival at the registers
-     - 274.3
-     - 208.6
-     - 175.1
+     - 264.8
+     - 201.3
+     - 169.1
      - sign-off
    * - registers on port paths, farthest from that mean (limit 45.2)
-     - 28.1
-     - 19.1
-     - 24.5
+     - 33.3
+     - 34.9
+     - 35.9
      - sign-off
    * - ``clk``, mean arrival at the registers and SRAMs
-     - 297.0
+     - 286.7
      - not measured
-     - 188.5
+     - 181.9
      - own clock check
    * - ``csr_clk``, mean arrival at its registers, and spread
-     - 307.9, 21.2
+     - 295.7, 11.7
      - not measured
-     - 188.1, 21.9
+     - 176.5, 10.4
      - own clock check
 
 The own clock check counts the SRAMs too and reads the flow's final
 extraction, where sign-off counts the registers alone on its own extraction.
 Its ``csr_clk`` figure is therefore compared with its own ``clk`` figure, and
-lies 10.9 ps later at SS and 0.4 ps earlier at FF. Sign-off's mean
-``csr_clk`` arrival at the registers is 288.2, 216.4 and 176.5 ps at SS, TT and
+lies 9.0 ps later at SS and 5.4 ps earlier at FF. Sign-off's mean
+``csr_clk`` arrival at the registers is 277.1, 206.4 and 165.8 ps at SS, TT and
 FF.
 
 Resets
@@ -250,10 +251,10 @@ depends on the length alone. Input gaps, host traffic and the threshold
 calculation do not change it. The weight block schedules against the figure
 of the specification (Schedule, table of latency and group interval of every
 length), which is 7,152 cycles (6.47 us) at 768 points, against a limit of
-8,700. In the release's sign-off the testbench counted 1,532, 4,552 and 7,152
+8,700. In run 12's sign-off the testbench counted 1,532, 4,552 and 7,152
 cycles at 192, 480 and 768 points, and found the other 24 lengths equal to the
-specification too. ``make measure`` counted the same on the release's final
-netlist, in every group (``runs/release_1.0.rst``).
+specification too. ``make measure`` counted the same on run 12's final
+netlist, in every group (``runs/r12_eco.rst``).
 
 Throughput
 ----------
@@ -279,8 +280,8 @@ chip's 64 antennas take the time of one tile's occasion.
      - 188.9 us
      - 37.8%
 
-The group interval was counted by the testbench's workload run in the
-release's sign-off and equals the specification. It holds with input always valid and
+The group interval was counted by the testbench's workload run in run 12's
+sign-off and equals the specification. It holds with input always valid and
 output always ready. Shorter lengths and fewer users take less, as given in
 the specification (Schedule).
 
@@ -289,13 +290,13 @@ Scan
 
 Every flip-flop is an ``SDFHx1`` scan flip-flop, in eight chains that start
 and end on the north edge. Chains 0 to 6 run on ``clk`` and chain 7 on
-``csr_clk``. The release has 16,502 flip-flops, 2,296 or 2,297 on each
+``csr_clk``. Run 12 has 16,496 flip-flops, 2,295 or 2,296 on each
 ``clk`` chain and 426 on the ``csr_clk`` chain, and the project's scan check
-shifted the chains of its final layout (``runs/release_1.0.rst``).
+shifted the chains of its final layout (``runs/r12_eco.rst``).
 
 In the shift mode ``scan_en`` is 1, both clocks run at 5 ns, and every clock
 gate is open, so every register shifts. Setup in the shift mode met with
-3.662 ns to spare at SS in the release. ``SDFHx1`` has only a QN output, so a chain
+3.671 ns to spare at SS in run 12. ``SDFHx1`` has only a QN output, so a chain
 inverts once for every flip-flop and inverter on it, and the pattern source
 takes each chain's polarity from the delivered netlist. In the functional
 mode the chip must hold ``scan_en`` at 0.
@@ -308,33 +309,32 @@ Power and IR drop
 -----------------
 
 At TT (0.70 V, 25 C), with the activity of the testbench's workload (one
-occasion at 768 points and 12 users), the release's sign-off gives the figures
+occasion at 768 points and 12 users), run 12's sign-off gives the figures
 below. The SRAM figures rest on the typical-only SRAM model and include the
 4 mW a macro that the specification adds to it, so they, and with them the
 total and the drop, are estimates.
 
-.. list-table:: Power at the workload, release 1.0
+.. list-table:: Power at the workload, run 12
    :header-rows: 1
 
    * - part
      - mW
    * - total
-     - 123.7
+     - 123.8
    * - SRAMs
      - 69.1
    * - clock tree
      - 19.0
    * - internal, switching and leakage of the cells and SRAM models
-     - 65.4, 16.8, 1.5
+     - 65.3, 17.0, 1.5
 
 The static IR drop at that power, fed at the bump positions given under
-Abstract, is 3.98% (27.9 mV) on ``VSS``, at the lane 3 tap SRAM at the east
-end, and 2.11% (14.8 mV) on ``VDD`` in the release. The drops of the chip's
-grid and of the tile add, and the specification allows 3% for each rail. On
-``VDD`` the chip's part, from its bumps to the tile's M9 straps, must stay
-within 0.89% (6.2 mV). On ``VSS`` the tile alone exceeds the limit, so nothing
-is left for the chip's grid until the tile's grid is strengthened at the east
-end (Status).
+Abstract, is 1.05% (7.37 mV) on ``VSS``, at the lane 3 tap SRAM at the east
+end, and 1.36% (9.49 mV) on ``VDD``, at a clock buffer of lane 3, in run 12's
+sign-off. The drops of the chip's grid and of the tile add, and the
+specification allows 3% for each rail. The chip's part, from its bumps to the
+tile's M9 straps, must therefore stay within 1.95% (13.6 mV) on ``VSS`` and
+1.64% (11.5 mV) on ``VDD``.
 
 Views
 -----
@@ -375,22 +375,18 @@ through an SRAM is an estimate.
 Status
 ------
 
-Release 1.0 is not signed off. Its sign-off meets setup at every corner
-(+14.6 ps at SS), slew, load, port buffers and port skew, DRC and LVS. Four
-classes stay open:
+Run 12 is signed off: ``make signoff`` reads SIGNOFF PASS with 27 checks
+passed, and the project's own checks pass (``runs/r12_eco.rst``). Setup is met
+by 8.9 ps at SS, hold by 4.5 ps at FF, on the sign-off's own extraction; the
+views' flat timing reads the same. A chip whose flat timing of the tile's
+netlist reads hold a few ps worse than the tile alone has those 4.5 ps at FF.
 
-* Hold misses by 5.3 ps at FF and 4.0 ps at SS on one scan endpoint each.
-* One register clock pin (``u_seq.pack``) has 66.3 ps of slew at TT against
-  60 ps.
-* The static drop on ``VSS`` is 3.98% at the east end, against 3%.
-* The proof of the final netlist against the RTL pairs 895 registers with the
-  wrong RTL bit. A proof of one lane with the numbering mapped back finds the
-  netlist equal to the RTL, and the netlist passes the gate-level testbench and
-  the equivalence check against the synthesized netlist.
-
-The ECO round repairs the first two on the routed database, but its router
-did not finish for this release. The constraints of both modes compute the
-port budgets from the mean clock arrival by a procedure of the sign-off
-command (``sdc.tcl``), so the SDC views need that procedure, or the
-arrivals above in its place, where the command is not installed. The LEF
-gives the M9 straps as the supply pins and covers M8 with an obstruction.
+``make views`` builds the views from this layout, and ``make views-check``
+holds them against flat timing of the netlist and parasitics: it passed, with
+every model arc within its tolerance (``runs/r12_eco.rst``, Views). The
+constraints of both modes compute the port budgets from the mean clock arrival
+by a procedure of the sign-off command (``sdc.tcl``), so the SDC views need
+that procedure, or the arrivals above in its place, where the command is not
+installed; a session must read the parasitics before these constraints, or the
+procedure chooses its reference register without the wires. The LEF gives the
+M9 straps as the supply pins and covers M8 with an obstruction.

@@ -141,6 +141,17 @@ estimate.
      - 115,112
      - 30,496 with macros
      - r11_closure.rst
+   * - 12
+     - as run 11 (commit 908bc78), ECO round of commit 218afe5 on run 11's routed database
+     - ECO round with 69 hold buffers, the block routed again; whole sign-off: SIGNOFF PASS; views checked
+     - +8.9 (sign-off, SS)
+     - 0
+     - +4.5 (sign-off, FF)
+     - 0
+     - 0 after 8 router iterations
+     - 115,181
+     - 30,503 with macros
+     - r12_eco.rst
 
 Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
 8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair
