@@ -896,6 +896,13 @@ showed between the clock tree's placement estimate and sign-off's extracted
 parasitics. Electrical repair keeps a 20% margin on slew and capacitance, and
 repair never removes buffers, so that the port buffers stay in place.
 
+Every stage, from synthesis to the ECO round, chooses cells from one set. It
+leaves out the kit's fractional-drive cells (``*x1p*`` and ``*xp*``, the
+``HB`` delay cells among them), which the kit's flow bars to ease congestion,
+the scan flip-flops and clock gates (``SDF*``, ``ICG*``), which only the scan
+swap and the clock gate wrapper place, and ``DFFHQx4``, the one flip-flop with
+a Q output, which has no scan twin.
+
 Synthesis keeps every register of the RTL as written. Register arrays become
 one register for each word and bit, named after the array and numbered as in
 the RTL, and equal registers (the reset copies among them) are not merged, so

@@ -1,15 +1,29 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-set eco_results [file join [file dirname $::env(RESULTS_DIR)] eco]
-file mkdir $eco_results
-
-# parasitics of the final report's extraction at both corners
+# The session is opened as sign-off opens one: parasitics first, then the project's constraints. The
+# constraints choose each clock's reference register, the one nearest the mean clock arrival, when they are
+# read, and the database's copy of them holds the choice of the clock tree's stage, made on the placement's
+# estimates; with that copy run 11's port paths read 3.5 ps better here than at sign-off.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+# parasitics of the final report's extraction, which counts via resistance as sign-off does, at both corners;
 # extracting in this session would drop the router's patches from the database that the round writes
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SCRIPTS)/flow.sdc
+source_env_var_if_exists LAYER_PARASITICS_FILE
+if {![env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set_propagated_clock [all_clocks]
+# the cells that every other stage may choose from
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set eco_results [file join [file dirname $::env(RESULTS_DIR)] eco]
+file mkdir $eco_results
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -46,10 +46,12 @@ $(error VIEWS_PARASITICS is extracted or placement)
 endif
 
 # write_timing_model counts the driving cell of the clock port into every arc, so the model is written from a
-# copy of the functional constraints without driving cells
-$(VIEWS_WORK)/srsce_func_model.sdc: constraints/srsce_func.sdc
+# copy of the functional view without driving cells, whose port budgets count from the clock (the model's
+# session keeps the clocks ideal while it reads them)
+$(VIEWS_WORK)/srsce_func_model.sdc: $(VIEWS_DIR)/srsce_func.sdc
 	mkdir -p $(VIEWS_WORK)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $< > $@
+	! grep -n 'reference_pin\|^[[:space:]]*source' $@
 
 # one session for each corner, with only that corner's libraries loaded, since with both loaded the fast model
 # would take the slow corner's clock-to-output
@@ -57,9 +59,12 @@ $(VIEWS_DIR)/srsce_%.lib: $(VIEWS_DIR)/srsce_%.spef $(VIEWS_WORK)/srsce_func_mod
 	VIEWS_CORNER=$* $(VIEWS_ORFS) CORNERS=$(views_flow_corner_$*) run RUN_SCRIPT=$(CURDIR)/flow/views_model.tcl \
 	  RUN_LOG_NAME_STEM=views_model_$*
 
-$(VIEWS_DIR)/srsce_%.sdc: constraints/srsce_%.sdc
+# each mode's constraints as a standalone file: the reference register that sign-off's procedure chooses on
+# this layout, with both corners loaded, named literally, and no file sourced
+$(VIEWS_DIR)/srsce_%.sdc: constraints/srsce_%.sdc flow/views_sdc.tcl $(VIEWS_DIR)/srsce_ss.spef $(VIEWS_DIR)/srsce_ff.spef
 	mkdir -p $(VIEWS_WORK)
-	cp $< $@
+	VIEWS_MODE=$* $(VIEWS_ORFS) CORNERS='slow fast' run RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl \
+	  RUN_LOG_NAME_STEM=views_sdc_$*
 
 # flat timing of the netlist and each corner's parasitics: every mode's constraints, and the figures that the
 # models are held to
@@ -74,7 +79,8 @@ views-check: $(VIEWS_WORK)/srsce_func_model.sdc
 	$(VIEWS_PYTHON) flow/views_check.py --views $(VIEWS_DIR) --parasitics $(VIEWS_PARASITICS)
 
 # the check must fail on copies of the views with a known fault: a renamed LEF pin, a LEF without obstructions,
-# a shifted arc in each model and a missing parasitics file, each against the flat figures of the last views-check
+# a shifted arc in each model, a missing parasitics file and a mode's constraints that source a file, each
+# against the flat figures of the last views-check
 views-selftest:
 	$(VIEWS_PYTHON) flow/views_check.py --views $(VIEWS_DIR) --parasitics $(VIEWS_PARASITICS) \
 	  --selftest $(VIEWS_WORK)/selftest

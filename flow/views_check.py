@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import filecmp
 import gzip
 import json
 import re
@@ -566,10 +565,7 @@ def check_models(views, work, netlist_ports, report):
 def check_constraints(views, work, root, report):
     report.section("mode constraints on the netlist and parasitics")
     for mode in MODES:
-        copy = views / f"srsce_{mode}.sdc"
-        source = root / "constraints" / f"srsce_{mode}.sdc"
-        if copy.is_file() and not filecmp.cmp(copy, source, shallow=False):
-            report.fail(f"{copy.name} differs from constraints/srsce_{mode}.sdc")
+        check_standalone(views / f"srsce_{mode}.sdc", root / "constraints" / f"srsce_{mode}.sdc", report)
         for corner in CORNERS:
             path = work / f"flat_{corner}_{mode}.json"
             if not path.is_file():
@@ -577,11 +573,14 @@ def check_constraints(views, work, root, report):
                 continue
             flat = json.loads(path.read_text())
             keys = ("annotation", "unannotated_loaded", "unmatched", "check_setup", "unconstrained", "setup_slack_ps", "setup_sram",
-                    "hold_slack_ps", "hold_sram")
+                    "hold_slack_ps", "hold_sram", "procedures_before", "procedures_after")
             absent = [key for key in keys if key not in flat]
             if absent:
                 report.fail(f"{path.name} lacks {', '.join(absent)}")
                 continue
+            if flat["procedures_before"] or flat["procedures_after"]:
+                report.fail(f"{mode} at {corner.upper()}: the flat session had sign-off's SDC procedures "
+                            f"({flat['procedures_before']} before reading the view, {flat['procedures_after']} after)")
             counts = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", flat["annotation"])
             loaded = flat["unannotated_loaded"]
             if len(counts) != 2:
@@ -609,6 +608,27 @@ def check_constraints(views, work, root, report):
                         f"{'clean' if not flat['check_setup'].strip() else 'not clean'}, worst setup slack "
                         f"{flat['setup_slack_ps']:.1f} ps{marks['setup']}, worst hold slack "
                         f"{flat['hold_slack_ps']:.1f} ps{marks['hold']}")
+
+
+def check_standalone(copy, source, report):
+    """A mode's view stands alone: it sources no file and calls no procedure of sign-off's, and every clock whose
+    budgets the project's constraints take from at_mean_arrival has its register named, with a comment."""
+    if not copy.is_file():
+        return
+    lines = copy.read_text().splitlines()
+    body = [(number, line) for number, line in enumerate(lines, 1) if not line.strip().startswith("#")]
+    for number, line in body:
+        if re.match(r"\s*source\b", line) or re.search(r"\b(at_mean_arrival|mean_clock_arrival)\b|\{\*\}\$", line):
+            report.fail(f"{copy.name}:{number}: the view does not stand alone: {line.strip()}")
+    clocks = re.findall(r"^\s*set\s+\w+\s+\[at_mean_arrival\s+(\w+)\]", source.read_text(), re.M)
+    for clock in sorted(set(clocks)):
+        comments = [line for line in lines if re.match(rf"#\s*{clock}: budgets count from \S+", line)]
+        named = [line for _, line in body if re.search(rf"-clock {clock} -reference_pin \[get_pins \{{[^}}]+\}}\]", line)]
+        if len(comments) != 1 or not named:
+            report.fail(f"{copy.name}: {clock}'s reference register is not named ({len(comments)} comments, "
+                        f"{len(named)} budgets with a reference pin)")
+        else:
+            report.note(f"{copy.name}: {comments[0].lstrip('# ')}; {len(named)} budgets name it")
 
 
 def check_spef(views, netlist_ports, netlist_nets, report):
@@ -734,12 +754,18 @@ def selftest(views, work, root, parasitics, scratch):
     def drop_spef(folder):
         (folder / "srsce_ff.spef").unlink()
 
+    def source_procedures(folder):
+        text = (folder / "srsce_func.sdc").read_text()
+        (folder / "srsce_func.sdc").write_text("source /opt/signoff/sdc.tcl\n" + text)
+
     cases = [
         ("renamed LEF pin", ["srsce.lef"], rename_pin, f"GDS label {pin} is no pin of the LEF"),
         ("LEF without obstructions", ["srsce.lef"], drop_obstructions, "LEF has no OBS"),
         ("shifted setup arc at SS", ["srsce_ss.lib"], shift_arc("ss"), "srsce_ss.lib setup"),
         ("shifted setup arc at FF", ["srsce_ff.lib"], shift_arc("ff"), "srsce_ff.lib setup"),
         ("missing FF parasitics", [], drop_spef, "srsce_ff.spef is missing"),
+        ("functional constraints that source a file", ["srsce_func.sdc"], source_procedures,
+         "srsce_func.sdc:1: the view does not stand alone"),
     ]
     lines = []
     failures = 0

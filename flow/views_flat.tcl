@@ -85,12 +85,17 @@ if {$task in {func shift}} {
       return [::views_COMMAND {*}$args]
     }]
   }
-  # the parasitics come first: the constraints take each clock's port budget from the register nearest the
-  # mean clock arrival when they are read, and without the wires that choice would fall on another register
+  # the parasitics come first, as sign-off reads them; the views name each clock's reference register, so the
+  # order no longer changes the budgets
   read_spef $views/srsce_$corner.spef
   set ::unmatched {}
   set ::clock_tree_built 1
+  # the views stand alone: this session has no procedure file, and nothing that they read may bring one
+  set procedures {at_mean_arrival mean_clock_arrival}
+  set loaded_before [llength [concat {*}[lmap name $procedures {info commands ::$name}]]]
   read_sdc $views/srsce_$task.sdc
+  set loaded_after [llength [concat {*}[lmap name $procedures {info commands ::$name}]]]
+  puts $output "\"procedures_before\": $loaded_before, \"procedures_after\": $loaded_after,"
   foreach command $queries {
     rename ::$command {}
     rename ::views_$command ::$command
