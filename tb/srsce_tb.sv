@@ -329,7 +329,6 @@ module srsce_tb;
   int mismatches = 0;
   longint out_group_time [GROUPS];
   int ready_pct = 100;
-  bit ready_hold = 1'b0;
   int stall_offset = -1;
   int stall_cycles = 0;
   int long_stall_beat = -1;
@@ -405,8 +404,6 @@ module srsce_tb;
 
     if (stall_left > 0) begin
       stall_left = stall_left - 1;
-      m_axis_tready <= 1'b0;
-    end else if (ready_hold) begin
       m_axis_tready <= 1'b0;
     end else if (ready_pct >= 100) begin
       m_axis_tready <= 1'b1;
