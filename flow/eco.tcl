@@ -59,12 +59,10 @@ repair_clock_pin_slew
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 restore_port_buffers eco_port_buffer
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 0
-# what flavours leave of hold is mended by buffers, to a margin over this extraction: sign-off's extraction
-# read both of run 11's remaining input paths 3.5 ps worse than this one (u_axis_in.incoming -5.2 against
-# -8.8 ps, u_axis_in.data[112] +3.0 against -0.5 ps at FF), and a block's hold reads a few ps worse again in
-# a top's flat timing, so the round repairs to 8 ps here (10 ps asked for 190 buffers on run 11, nearly all
-# on scan shift paths between 5 and 10 ps)
-repair_timing -hold -verbose -hold_margin 8
+# what flavours leave of hold is mended by buffers, to 10 ps over this session's timing: a chip's flat timing
+# has read hold inside such a block 4 to 6 ps worse than the block alone, and the rest covers what this
+# session and sign-off still read apart (make eco-gap)
+repair_timing -hold -verbose -hold_margin 10
 # cells that the repairs left as they were, or only swapped for another flavour, are locked, so that only
 # new and resized cells move
 proc footprint {master} {
