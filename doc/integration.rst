@@ -369,8 +369,16 @@ through an SRAM is an estimate.
      - parasitics of the routed layout
      - SS and FF
    * - SDC
-     - clocks, budgets and exceptions
+     - clocks, budgets and exceptions, standalone
      - ``func`` and ``shift``
+
+The SDC views source no file. The project's constraints take the port budgets
+of each clock from the register whose clock arrival lies nearest the mean at
+SS and FF, which a procedure of the sign-off command finds when they are read.
+In each view that register's clock pin is named (``-reference_pin``), as the
+procedure chose it on this layout with the parasitics read, and a comment of
+one line says so. A chip team reads the views with the netlist and SPEF in
+any order.
 
 Status
 ------
@@ -383,10 +391,8 @@ netlist reads hold a few ps worse than the tile alone has those 4.5 ps at FF.
 
 ``make views`` builds the views from this layout, and ``make views-check``
 holds them against flat timing of the netlist and parasitics: it passed, with
-every model arc within its tolerance (``runs/r12_eco.rst``, Views). The
-constraints of both modes compute the port budgets from the mean clock arrival
-by a procedure of the sign-off command (``sdc.tcl``), so the SDC views need
-that procedure, or the arrivals above in its place, where the command is not
-installed; a session must read the parasitics before these constraints, or the
-procedure chooses its reference register without the wires. The LEF gives the
-M9 straps as the supply pins and covers M8 with an obstruction.
+every model arc within its tolerance (Run 12, Views). Run 12's SDC views were
+copies of the project's constraints, which source the sign-off command's
+procedure file. The present flow writes them standalone, as described under
+Views, and ``make views-check`` reads them in a session without that file. The LEF gives the M9 straps as the supply pins and covers
+M8 with an obstruction.
