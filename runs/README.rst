@@ -152,6 +152,18 @@ estimate.
      - 115,181
      - 30,503 with macros
      - r12_eco.rst
+   * - 13
+     - frozen RTL; clean checkout of commit 16db7ca with the locked limits beside it
+     - ECO round from the flow's cell set on sign-off's parasitics (282 hold buffers), the block routed
+       again; whole sign-off: slack fails (hold at FF)
+     - +17.0 (sign-off, SS)
+     - 0
+     - -0.6 (sign-off, FF)
+     - 0
+     - 0 after 7 router passes
+     - 115,394
+     - 30,517 with macros
+     - r13_eco.rst
 
 Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
 8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair
