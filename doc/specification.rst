@@ -896,6 +896,15 @@ showed between the clock tree's placement estimate and sign-off's extracted
 parasitics. Electrical repair keeps a 20% margin on slew and capacitance, and
 repair never removes buffers, so that the port buffers stay in place.
 
+The ECO round opens the routed database as sign-off does, with the final
+stage's extraction read before the constraints, and repairs hold with buffers
+to 10 ps over its own timing. Of these, 4 to 6 ps are for a chip's flat timing
+of the tile, which reads hold inside a block that much worse than the block
+alone, and the rest is for what the round's timing and sign-off's read apart.
+That difference has not been measured over many endpoints, and on input paths
+it exceeds the margin, because the round chooses the budgets' reference
+register with both corners loaded while sign-off chooses it at each corner.
+
 Every stage, from synthesis to the ECO round, chooses cells from one set. It
 leaves out the kit's fractional-drive cells (``*x1p*`` and ``*xp*``, the
 ``HB`` delay cells among them), which the kit's flow bars to ease congestion,
