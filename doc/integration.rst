@@ -394,5 +394,9 @@ holds them against flat timing of the netlist and parasitics: it passed, with
 every model arc within its tolerance (Run 12, Views). Run 12's SDC views were
 copies of the project's constraints, which source the sign-off command's
 procedure file. The present flow writes them standalone, as described under
-Views, and ``make views-check`` reads them in a session without that file. The LEF gives the M9 straps as the supply pins and covers
-M8 with an obstruction.
+Views, and ``make views-check`` reads them in a session without that file.
+These views name the register that the procedure chooses with both corners
+loaded, which run 13 found to differ from the register that sign-off
+chooses at each corner, so they do not yet time the ports as sign-off does.
+The LEF gives the M9 straps as the supply pins and covers M8 with an
+obstruction.
