@@ -116,7 +116,9 @@ When this record was written, 38 minutes into the run, drc, rtl, mutants, routin
 still running, so the verdict is not recorded here; with ``slack`` failing it cannot be SIGNOFF PASS. The
 project's own checks beside it had given ``CLOCKS PASS`` (``clk`` skew 138.1 ps at SS and 106.5 ps at FF, the
 tree's full spread), ``SLVT PASS`` (7,619 of 115,394 cells, 6.60%), ``XPROP PASS`` and ``SCAN PASS`` (16,496
-flops, 2,360 bits shifted through each chain); the two measurements were still running.
+flops, 2,360 bits shifted through each chain), and ``MEASURE SELFTEST PASS`` and ``MEASURE PASS`` (on the
+final netlist, 960 of 960 and 1,536 of 1,536 beats equal, latency 1,532, 4,552 and 7,152 cycles in all four
+groups). Of the sign-off checks still running then, routing and rtl passed later.
 
 .. list-table::
    :header-rows: 1
@@ -175,11 +177,21 @@ reads worst shows that, for input paths, the gap exceeds the margin.
 Views
 -----
 
-``make views`` ran beside the sign-off with 4 threads. The SDC views were written standalone: the functional
-view names ``lanes[1].u_lane/line[4][23]`` for ``clk`` and ``u_csr.coef_write_data[23]`` for ``csr_clk``, the
-shift view ``u_axis_in.entries[1][114]`` and ``u_csr.coef_write_data[23]``. Sign-off chose other registers at
-every corner (above), so these views do not time the ports as sign-off did. The flat sessions of ``make
-views-check`` had not finished when this record was written, and ``make views-selftest`` had not run.
+``make views`` ran beside the sign-off with 4 threads (40:53, 3.1 GB). The SDC views were written
+standalone: the functional view names ``lanes[1].u_lane/line[4][23]`` for ``clk`` and
+``u_csr.coef_write_data[23]`` for ``csr_clk``, the shift view ``u_axis_in.entries[1][114]`` and
+``u_csr.coef_write_data[23]``. Sign-off chose other registers at every corner (above). ``make views-check``
+read **views check: PASS**, with nothing unmatched and ``check_setup`` clean, but its flat timing of these
+views differs from sign-off's:
+
+::
+
+    func at SS: 0 unmatched, check_setup clean, worst setup slack 35.2 ps, worst hold slack 25.1 ps
+    func at FF: 0 unmatched, check_setup clean, worst setup slack 166.4 ps, worst hold slack -17.4 ps
+
+Sign-off read setup +17.0 ps at SS and hold -0.6 ps at FF. The check holds the models against flat timing
+and the views against each other, not the flat slack against sign-off's, so it passed views that time the
+ports against another clock edge than sign-off did. ``make views-selftest`` did not run.
 
 What failed or went unchecked
 -----------------------------
@@ -188,6 +200,9 @@ What failed or went unchecked
   ``signoff/pending``. The round must time hold against the register that sign-off chooses at FF, and the
   SDC views must name each corner's register, or the procedure must choose one register for every corner
   in sign-off and the round alike. Neither was done in this run.
+* The standalone SDC views time the ports against another register than sign-off's: their flat timing reads
+  hold -17.4 ps at FF and setup +35.2 ps at SS in the functional mode. ``make views-check`` passed them,
+  since it does not compare flat slack with sign-off's; that is a weakness of the project's own check.
 * ``make eco-gap`` did not run, so the margin of 10 ps rests on reasoning, not on a distribution.
 * ``runs/signoff.csv`` was not renewed from this run: its layout is not the one to be released, and the
   release run would judge ``record`` against figures of a layout that the fix above will change.
