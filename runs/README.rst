@@ -155,7 +155,7 @@ estimate.
    * - 13
      - frozen RTL; clean checkout of commit 16db7ca with the locked limits beside it
      - ECO round from the flow's cell set on sign-off's parasitics (282 hold buffers), the block routed
-       again; whole sign-off: slack fails (hold at FF)
+       again; whole sign-off: SIGNOFF FAIL (slack, hold at FF)
      - +17.0 (sign-off, SS)
      - 0
      - -0.6 (sign-off, FF)

@@ -112,13 +112,18 @@ Sign-off
             fail hold/func/FF: -0.0006 ns (at least 0), s_axis_tvalid to u_axis_in.incoming$_SDFF_PP0_/D; 1 of 34155 endpoints miss, by 0.0006 ns in all
             fail hold/shift/FF: -0.0006 ns (at least 0), s_axis_tvalid to u_axis_in.incoming$_SDFF_PP0_/D; 1 of 34155 endpoints miss, by 0.0006 ns in all
 
-When this record was written, 38 minutes into the run, drc, rtl, mutants, routing, goals and record were
-still running, so the verdict is not recorded here; with ``slack`` failing it cannot be SIGNOFF PASS. The
-project's own checks beside it had given ``CLOCKS PASS`` (``clk`` skew 138.1 ps at SS and 106.5 ps at FF, the
+The whole run took 49:42 (the last check, drc, at 2,982 s):
+
+::
+
+    SIGNOFF FAIL srsce (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+The project's own checks beside it gave ``CLOCKS PASS`` (``clk`` skew 138.1 ps at SS and 106.5 ps at FF, the
 tree's full spread), ``SLVT PASS`` (7,619 of 115,394 cells, 6.60%), ``XPROP PASS`` and ``SCAN PASS`` (16,496
 flops, 2,360 bits shifted through each chain), and ``MEASURE SELFTEST PASS`` and ``MEASURE PASS`` (on the
 final netlist, 960 of 960 and 1,536 of 1,536 beats equal, latency 1,532, 4,552 and 7,152 cycles in all four
-groups). Of the sign-off checks still running then, routing and rtl passed later.
+groups). 
 
 .. list-table::
    :header-rows: 1
