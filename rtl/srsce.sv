@@ -66,6 +66,7 @@ module srsce
 
   // configuration and status registers
   logic             enable;
+  logic             start_enable;
   logic [9:0]       csr_length;
   logic [3:0]       csr_users;
   logic [7:0]       csr_factor;
@@ -87,6 +88,7 @@ module srsce
   srsce_csr u_csr (
     .csr_clk           (csr_clk),
     .reset             (csr_reset),
+    .port_reset        (!csr_rst_n),
     .core_reset_csr    (core_reset_csr),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),
@@ -161,6 +163,9 @@ module srsce
     .idle              (idle)
   );
 
+  // a csr_clk reset clears ENABLE at its second csr_clk edge, so the input refuses start beats from its first
+  assign start_enable = enable & !csr_reset;
+
   // input stream, west edge
   logic [LANES-1:0] run;
   logic             load_pop;
@@ -174,6 +179,8 @@ module srsce
   srsce_axis_in u_axis_in (
     .clock          (clk),
     .reset          (reset_copy[1]),
+    .port_reset     (core_reset),
+    .error_reset    (csr_reset),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
@@ -182,7 +189,7 @@ module srsce
     .run            (run[0]),
     .load_pop       (load_pop),
     .loading        (loading),
-    .enable         (enable),
+    .enable         (start_enable),
     .length         (length),
     .beat           (beat),
     .level          (input_level),
@@ -258,6 +265,7 @@ module srsce
   srsce_coef_port u_coef_port (
     .clock             (clk),
     .reset             (reset_copy[3]),
+    .reset_pending     (core_reset_csr),
     .scan_enable       (scan_en),
     .input_level       (input_level),
     .input_incoming    (input_incoming),
@@ -389,6 +397,7 @@ module srsce
   srsce_axis_out u_axis_out (
     .clock             (clk),
     .reset             (reset_copy[9]),
+    .port_reset        (core_reset),
     .run               (run[LANES-1]),
     .result            (result),
     .pack              (pack),

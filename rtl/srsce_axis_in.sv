@@ -1,6 +1,8 @@
 module srsce_axis_in (
   input  logic         clock,
   input  logic         reset,
+  input  logic         port_reset,
+  input  logic         error_reset,
   input  logic [127:0] s_axis_tdata,
   input  logic [4:0]   s_axis_tuser,
   input  logic         s_axis_tlast,
@@ -94,6 +96,7 @@ module srsce_axis_in (
   end
 
   // tag checks
+  // the sticky bits belong to STATUS, so the csr_clk domain's reset clears them and the clk domain's keeps them
   logic [2:0] detected;
 
   assign detected[0] = incoming & (user[3:0] != {group, antenna});
@@ -101,7 +104,7 @@ module srsce_axis_in (
   assign detected[2] = incoming & user[4] & !expect_start;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (error_reset) begin
       errors <= '0;
     end else begin
       errors <= (errors & ~error_clear) | detected;
@@ -150,8 +153,9 @@ module srsce_axis_in (
   assign claimed = 11'(count) + 11'(incoming) + 11'(s_axis_tready);
   assign ready = loading & !group_done & (held <= 4'd3) & (claimed < 11'(length)) & (!at_start | enable);
 
+  // ready falls one edge ahead of the unit's reset, so no beat is taken at the edge at which that reset acts
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (port_reset) begin
       s_axis_tready <= 1'b0;
     end else begin
       s_axis_tready <= ready;

@@ -1,6 +1,7 @@
 module srsce_axis_out (
   input  logic             clock,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             run,
   input  logic [3:0][31:0] result,
   input  logic             pack,
@@ -71,7 +72,6 @@ module srsce_axis_out (
       write_pointer <= '0;
       read_pointer <= '0;
       level <= '0;
-      m_axis_tvalid <= 1'b0;
       occasion_done <= 1'b0;
     end else begin
       if (write) begin
@@ -81,8 +81,16 @@ module srsce_axis_out (
         read_pointer <= read_pointer + 2'd1;
       end
       level <= level + 3'(write) - 3'(read);
-      m_axis_tvalid <= (level + 3'(write) - 3'(read)) != 3'd0;
       occasion_done <= read & occasion_end[read_pointer];
+    end
+  end
+
+  // valid falls one edge ahead of the unit's reset, so no beat leaves at the edge at which that reset acts
+  always_ff @(posedge clock) begin
+    if (port_reset) begin
+      m_axis_tvalid <= 1'b0;
+    end else begin
+      m_axis_tvalid <= (level + 3'(write) - 3'(read)) != 3'd0;
     end
   end
 

@@ -3,6 +3,7 @@ module srsce_coef_port
 (
   input  logic            clock,
   input  logic            reset,
+  input  logic            reset_pending,
   input  logic            scan_enable,
   input  logic [2:0]      input_level,
   input  logic            input_incoming,
@@ -77,13 +78,14 @@ module srsce_coef_port
         READ_WORD: begin
           state <= MERGE_WORD;
         end
+        // a write meets no reset that is on its way, since the host is answered SLVERR once the reset has come
         MERGE_WORD: begin
-          if (coef_write) begin
+          if (coef_write && !reset_pending) begin
             state <= WRITE_WORD;
           end else begin
             state <= ANSWER;
           end
-          host_active <= coef_write;
+          host_active <= coef_write & !reset_pending;
           coef_done <= !coef_write;
           coef_error <= 1'b0;
         end

@@ -3,6 +3,7 @@ module srsce_csr
 (
   input  logic              csr_clk,
   input  logic              reset,
+  input  logic              port_reset,
   input  logic              core_reset_csr,
 
   input  logic [12:0]       s_axil_awaddr,
@@ -162,13 +163,21 @@ module srsce_csr
       write_address_full <= 1'b0;
       write_data_full <= 1'b0;
       read_address_full <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
     end else begin
       write_address_full <= write_address_next;
       write_data_full <= write_data_next;
       read_address_full <= read_address_next;
+    end
+  end
+
+  // the ready and valid outputs take the reset from the pin, a csr_clk edge ahead of the logic behind them,
+  // so that no request is taken or answered at the edge at which that logic is reset
+  always_ff @(posedge csr_clk) begin
+    if (port_reset) begin
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_arready <= 1'b0;
+    end else begin
       s_axil_awready <= !write_address_next;
       s_axil_wready <= !write_data_next;
       s_axil_arready <= !read_address_next;
@@ -311,8 +320,9 @@ module srsce_csr
   logic coef_answer;
   logic coef_failed;
 
+  // the core's answer counts where it came in time, since the core may have written the entry before its reset
   assign coef_answer = (access == COEF_WAIT) & (core_reset_csr | coef_done);
-  assign coef_failed = core_reset_csr | coef_error;
+  assign coef_failed = coef_done ? coef_error : 1'b1;
   assign write_release = (write_start & (write_register != REGISTER_COEF | write_refused)) | (coef_answer & access_write);
   assign read_release = (read_start & (read_register != REGISTER_COEF | read_refused)) | (coef_answer & !access_write);
 
@@ -333,7 +343,7 @@ module srsce_csr
         s_axil_rdata <= read_value;
       end
     end
-    if (reset) begin
+    if (port_reset) begin
       s_axil_bvalid <= 1'b0;
       s_axil_rvalid <= 1'b0;
     end else begin

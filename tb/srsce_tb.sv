@@ -49,7 +49,7 @@ module srsce_tb;
   localparam int CSR_RESET_GRACE = 2;
 
   // clk edges from the csr_clk edge that samples rst_n to the edge that quiets or frees the stream ports
-  localparam int CORE_RESET_EDGES = 3;
+  localparam int CORE_RESET_EDGES = 2;
 
   real period_ns = 0.904224;
   logic clk = 1'b0;
