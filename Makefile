@@ -122,7 +122,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 # whole sign-off of the ECO round's layout, with the project's own checks and the two measurements on it run
 # beside it; every step runs, and the target fails if any of them failed
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= base
 SIGNOFF_RESULTS = $(FLOW_BUILD)/results/asap7/srsce/$(SIGNOFF_VARIANT)
 SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv with the run's figures
