@@ -1,4 +1,4 @@
-.PHONY: all synth floorplan place cts route final eco eco-gap signoff own-checks check-place check-floorplan early picture picture-final bumps clean-flow FORCE
+.PHONY: all synth floorplan place cts route final signoff own-checks check-place check-floorplan early picture picture-final bumps clean-flow FORCE
 all: place
 
 # implementation flow
@@ -47,12 +47,11 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: check-place
 
-# clock tree, routing, streaming and the ECO round
+# clock tree, routing and streaming
 # these stages read flow/stages.mk, which adds their settings to flow/config.mk, so that a change to them
 # reruns no stage before the clock tree
 ORFS_LATE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/stages.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ECO_RESULTS := $(FLOW_BUILD)/results/asap7/srsce/eco
 
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/place.key FORCE
 	@$(call stage_key,$@,$<,flow/stages.mk flow/cts.tcl flow/cts_repair.tcl flow/clock_slew.tcl flow/port_buffers.tcl)
@@ -63,9 +62,6 @@ $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.key FORCE
 $(FLOW_BUILD)/final.key: $(FLOW_BUILD)/route.key FORCE
 	@$(call stage_key,$@,$<,flow/stages.mk flow/final_rc.tcl)
 
-$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/final.key FORCE
-	@$(call stage_key,$@,$<,flow/stages.mk flow/eco.tcl flow/hold_swap.tcl flow/clock_slew.tcl flow/port_buffers.tcl flow/flow.sdc constraints/srsce_func.sdc)
-
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.key $(FLOW_RESULTS)/3_place.odb
 	$(ORFS_LATE) do-cts
 
@@ -75,52 +71,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_BUILD)/route.key $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_LATE) do-finish do-gds
 
-# the ECO round repairs the routed database and writes it as the fill stage of the eco variant, whose report
-# and stream steps then run as for the base
-$(ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/eco.key $(FLOW_RESULTS)/6_final.gds
-	mkdir -p $(ECO_RESULTS)
-	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
-	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
-
-# the ECO round's timing against sign-off's on the database that the round starts from: sign-off's slack check
-# on the base variant gives its parasitics and worst figures, then one session for each view and corner writes
-# every endpoint's slack, and flow/eco_gap.py gives the gap on sign-off's worst endpoints
-# (GAP_VARIANT=eco compares the round's own layout, whose extraction the eco variant's report wrote)
-GAP_VARIANT ?= base
-GAP_RESULTS = $(FLOW_BUILD)/results/asap7/srsce/$(GAP_VARIANT)
-GAP_DIR = build/eco_gap/$(GAP_VARIANT)
-GAP_SLOW ?= SS
-GAP_FAST ?= FF
-GAP_SESSION = GAP_DATABASE=$(abspath $(GAP_RESULTS)/6_final.odb) GAP_WORK=$(abspath $(GAP_DIR)) $(ORFS_LATE)
-
-eco-gap: $(GAP_RESULTS)/6_final.gds
-	rm -rf $(GAP_DIR)
-	mkdir -p $(GAP_DIR)
-	signoff run signoff/srsce.toml -D variant=$(GAP_VARIANT) --only slack -j 6 --out $(GAP_DIR)/signoff > $(GAP_DIR)/signoff.log 2>&1 || \
-	  grep -q 'SIGNOFF FAIL' $(GAP_DIR)/signoff.log
-	status=0; pids=; \
-	for view in round func shift; do \
-	  for corner in slow fast; do \
-	    if [ $$view = round ]; then spef=$(abspath $(GAP_RESULTS)/6_final.spef); \
-	    else spef=$(abspath $(GAP_DIR))/signoff/parasitics/$$([ $$corner = slow ] && echo $(GAP_SLOW) || echo $(GAP_FAST)).spef; fi; \
-	    GAP_VIEW=$$view GAP_SPEF=$$spef GAP_OUT=$(abspath $(GAP_DIR))/$${view}_$$corner.txt $(GAP_SESSION) \
-	      CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/eco_gap.tcl RUN_LOG_NAME_STEM=eco_gap_$${view}_$$corner \
-	      > $(GAP_DIR)/$${view}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	test $$status = 0 || { echo "eco-gap: a timing session failed, see $(GAP_DIR)"; exit 1; }
-	python3 flow/eco_gap.py --work $(GAP_DIR) --report $(GAP_DIR)/signoff/report.json --slow $(GAP_SLOW) --fast $(GAP_FAST)
-
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-eco: $(ECO_RESULTS)/6_final.gds
 
-# whole sign-off of the ECO round's layout, with the project's own checks and the two measurements on it run
+# whole sign-off of the routed layout, with the project's own checks and the two measurements on it run
 # beside it; every step runs, and the target fails if any of them failed
 SIGNOFF_VARIANT ?= base
 SIGNOFF_RESULTS = $(FLOW_BUILD)/results/asap7/srsce/$(SIGNOFF_VARIANT)
