@@ -88,7 +88,7 @@ module srsce
   srsce_csr u_csr (
     .csr_clk           (csr_clk),
     .reset             (csr_reset),
-    .port_reset        (!csr_rst_n),
+    .port_reset        (!csr_rst_n | csr_reset),
     .core_reset_csr    (core_reset_csr),
     .s_axil_awaddr     (s_axil_awaddr),
     .s_axil_awvalid    (s_axil_awvalid),

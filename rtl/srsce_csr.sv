@@ -170,8 +170,8 @@ module srsce_csr
     end
   end
 
-  // the ready and valid outputs take the reset from the pin, a csr_clk edge ahead of the logic behind them,
-  // so that no request is taken or answered at the edge at which that logic is reset
+  // the ready and valid outputs take the reset from the pin as well, a csr_clk edge ahead of the logic behind
+  // them, so that no request is taken or answered at an edge at which that logic is reset
   always_ff @(posedge csr_clk) begin
     if (port_reset) begin
       s_axil_awready <= 1'b0;
