@@ -166,13 +166,14 @@ is asserted. Every clock gate is open during ``rst_n``.
 
 No order is required. Each reset may be asserted and released alone, with the
 outcome given in the specification (Resets) and in the interface document
-(Reset timing). At power-up the testbench asserts both for eight ``csr_clk``
-cycles and releases them at the same edge, and shorter resets are not tested.
-The stream ports follow ``rst_n`` by three ``clk`` edges. After the release
-the host waits until ``STATUS.IDLE`` is 1, loads the coefficient memory and the
-configuration, and sets ``CTRL.ENABLE``, as in the specification (Enable and
-idle). A coefficient memory access while ``rst_n`` is asserted, or in the
-first ``csr_clk`` cycle after it, is answered with SLVERR.
+(Reset timing). In mid-operation the tile acts as specified for a reset of
+either domain of one ``csr_clk`` cycle or more. At power-up the testbench asserts both for eight ``csr_clk``
+cycles and releases them at the same edge, and shorter power-up resets are not
+tested. After the release the host waits until ``STATUS.IDLE`` is 1, loads
+the coefficient memory and the configuration, and sets ``CTRL.ENABLE``, as in
+the specification (Enable and idle). A coefficient memory access taken while
+``rst_n`` is asserted, or in the first ``csr_clk`` cycle after it, is answered
+with SLVERR.
 
 Port budgets
 ------------
@@ -379,6 +380,22 @@ In each view that register's clock pin is named (``-reference_pin``), as the
 procedure chose it on this layout with the parasitics read, and a comment of
 one line says so. A chip team reads the views with the netlist and SPEF in
 any order.
+
+The shift view holds ``scan_en`` at 1. The kit's Liberty of
+``ICGx1_ASAP7_75t_R`` as installed gives one falling ``CLK`` to ``GCLK`` arc
+the condition ``when : "(ENA) + (!ENA * SE)"``, with which static timing passes
+no clock edge through the clock gates in that mode, and every register behind
+a gate is unclocked with its paths untimed. The shift view is therefore to be
+read with a copy of the cell's libraries (``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib``
+and ``asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib``) in which that ``when`` line is
+deleted from the ``timing`` group of ``timing_type : combinational_fall``
+that carries it, so the arc becomes unconditional. Its ``sdf_cond``, its
+tables, the ``(!ENA * !SE)`` falling arc and the rising arc stay as installed.
+``make views-check`` makes such a copy of each uncompressed library of the
+corner, deleting the line wherever it directly follows
+``timing_type : combinational_fall`` (every ``ICG`` cell of the kit's ``SEQ``
+libraries is edited alike). It keeps the file name and reads the copy in place of the
+original when it times the ``func`` and ``shift`` modes.
 
 Status
 ------

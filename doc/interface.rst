@@ -195,8 +195,10 @@ the upper 16 bits. A group is ``N`` beats: the ``N/4`` beats of antenna
 
 ``s_axis_tlast`` is expected on beat ``N-1`` of each group. The tile places
 every beat by its count and never by its tags. A tag that differs from the
-expected value sets a sticky bit in ``STATUS``, except that a beat without the
-start flag is discarded where an occasion start is expected.
+expected value sets a sticky bit in ``STATUS`` at the ``clk`` edge after the
+beat's transfer. A beat without the start flag where an occasion start is
+expected is discarded and sets no sticky bit, whatever its antenna field and
+``tlast``.
 
 Output stream
 -------------
@@ -226,7 +228,12 @@ Registers
 Registers are 32 bits wide at byte addresses that are multiples of 4. Byte
 strobes are honoured on every writable field. An access to an address not in
 the table is answered with SLVERR, and a write to it changes nothing.
-Unlisted bits read 0.
+Unlisted bits read 0. Outside ``COEF``, a write takes effect at the ``csr_clk``
+edge at which ``s_axil_bvalid`` rises for it, except that a write of 1 to a
+sticky bit of ``STATUS`` clears the bit at the two ``clk`` edges after that
+edge, and a bit that a beat sets at the same edge stays set. A read returns
+the register as it stands before the edge at which ``s_axil_rvalid`` rises for
+it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -286,8 +293,14 @@ Unlisted bits read 0.
      - entry ``4w + p`` of the coefficient memory
 
 A write of a value that is not a legal length to ``LENGTH``, or of 0 or more
-than 12 to ``USERS``, is answered with SLVERR and changes nothing. The reset
-value of ``STATUS.IDLE`` and ``STATUS.RESET`` follows the ``clk`` domain.
+than 12 to ``USERS``, is answered with SLVERR and changes nothing. The value
+judged is the field after the byte strobes are applied, and bits above the
+field are ignored, so a write without strobes is answered OKAY and changes
+nothing. A write to ``ID`` or ``THRESHOLD`` is answered OKAY and changes
+nothing. The reset values of ``THRESHOLD``, ``STATUS.IDLE`` and
+``STATUS.RESET`` follow the ``clk`` domain (``rst_n``). Every other field,
+the sticky bits of ``STATUS`` included, takes its reset value from the
+``csr_clk`` domain (``csr_rst_n``) and keeps its value through ``rst_n``.
 
 The coefficient memory holds the conjugated base sequence ``B[n]`` at entries
 0 to 767 (words 0 to 191) and the quarter-wave table at entries 768 to 959
@@ -298,26 +311,57 @@ used by the processing.
 Reset timing
 ------------
 
-``rst_n`` is sampled at rising edges of ``csr_clk``, which are also edges of
-``clk``, and reaches the ``clk`` domain through one ``csr_clk`` register and two
-``clk`` registers. The stream ports follow it by three ``clk`` edges. Edge
-``A`` below is the first ``csr_clk`` edge that samples ``rst_n`` low, and edge
-``R`` the first that samples it high again.
+Both resets are sampled at rising edges of ``csr_clk``, which are also edges
+of ``clk``. ``rst_n`` reaches the units of the ``clk`` domain through one
+``csr_clk`` register and two ``clk`` registers, and the stream port registers
+take it from the first ``clk`` register, one edge ahead of the units. The
+AXI4-Lite ready and valid registers take ``csr_rst_n`` both from its pin and
+from its ``csr_clk`` register, so they are reset from one ``csr_clk`` edge
+before the registers behind them to one edge after. Edge ``A`` below is the
+first ``csr_clk`` edge that samples a reset low and edge ``R`` the first that
+samples it high again. ``A+n`` and ``R+n`` are the ``n``-th ``clk`` edges after
+them, so the ``csr_clk`` edges are ``A``, ``A+2``, ``A+4`` and so on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 12 34 54
 
-   * - port or access
+   * - reset
+     - port or access
      - behaviour
-   * - ``s_axis_tready``, ``m_axis_tvalid``
-     - low after the third ``clk`` edge after ``A``, and at least until the
-       third ``clk`` edge after ``R``
-   * - coefficient memory access whose address or data transfer completes at
+   * - ``rst_n``
+     - ``s_axis_tready``, ``m_axis_tvalid``
+     - low after ``A+2`` and at least until ``R+2``, so no transfer happens
+       at the edges ``A+3`` to ``R+2``
+   * - ``rst_n``
+     - coefficient memory access taken before ``A`` and not answered by
+       ``A``
+     - OKAY and performed if the core completes it by ``A+1``, otherwise
+       SLVERR and not performed
+   * - ``rst_n``
+     - coefficient memory access whose address or data transfer completes at
        ``R`` or at the next ``csr_clk`` edge
      - SLVERR, not performed
-   * - coefficient memory access that completes at a later edge
+   * - ``rst_n``
+     - coefficient memory access that completes at a later edge
      - performed when ``ENABLE`` is 0 and ``IDLE`` is 1
+   * - ``csr_rst_n``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid``, ``s_axil_rvalid``
+     - low after ``A``, so no request is taken or answered at the edges
+       ``A+2`` to ``R+2``. A request whose response has not been accepted by
+       ``A`` is abandoned, whether or not it was performed. The ready
+       outputs are high again after ``R+2``, and the first request can be
+       taken at ``R+4``.
+   * - ``csr_rst_n``
+     - ``s_axis_tready`` at an occasion's start position
+     - low after ``A+1``, so a start beat accepted at ``A+1`` or earlier
+       starts its occasion with the configuration from before the reset, and
+       a later one waits until ``ENABLE`` is set again
+   * - ``csr_rst_n``
+     - sticky bits of ``STATUS``
+     - cleared at every ``clk`` edge from ``A+1`` to ``R``, so only beats
+       transferred at ``R`` or later set them
 
 The first ``csr_clk`` cycle after the reset, in the specification's sense, is
 the cycle that ends at ``R``.
@@ -334,16 +378,21 @@ Outcomes where requests meet
    * - coefficient memory access while ``ENABLE`` is 1, or while an occasion
        is in flight
      - SLVERR, not performed
-   * - coefficient memory access while ``rst_n`` is asserted or in the first
-       ``csr_clk`` cycle after it
+   * - coefficient memory access taken while ``rst_n`` is asserted or in the
+       first ``csr_clk`` cycle after it
      - SLVERR, not performed
    * - configuration write during an occasion
      - performed, takes effect at the next occasion start
-   * - configuration write in the same cycle as an occasion start is accepted
-     - the occasion takes the value from before the write
+   * - configuration write and the start beat of an occasion
+     - the occasion takes the value from before the write if its start beat
+       is accepted at or before the edge at which ``s_axil_bvalid`` rises for
+       the write, and the new value otherwise
    * - AXI4-Lite read and write in the same cycle
      - both performed, the write first, so a read of the same register
-       returns the written value
+       returns the written value. A read waits while a write address or write
+       data is held, so a ``STATUS`` read during a coefficient load whose
+       writes follow each other is answered after the load's last write. No
+       bound on the response is given beyond this.
    * - ``ENABLE`` cleared while the start beat of an occasion is accepted
      - the occasion is in flight and completes; ``IDLE`` rises after it
    * - illegal ``LENGTH`` or ``USERS`` write

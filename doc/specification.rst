@@ -315,9 +315,12 @@ whole occasion.
 
 The tile accepts input only while it loads a group. After a group's last beat
 ``s_axis_tready`` stays low until the group's last DFT pass has read the
-working banks. At an occasion's start position, ``s_axis_tready`` is high only
-while the enable bit is set. There, beats that do not carry the
-occasion-start flag are accepted and discarded. Acceptance of the start beat
+working banks. At an occasion's start position, ``s_axis_tready`` follows the
+enable bit one ``clk`` edge later, so a start beat accepted at the edge at
+which a write clears the bit, or at the next ``clk`` edge, still starts its
+occasion. A reset of the ``csr_clk`` domain refuses the start beat from the
+edge at which it clears the bit. At that position, beats that do not carry
+the occasion-start flag are accepted and discarded. Acceptance of the start beat
 puts the occasion in flight.
 
 Each accepted beat is placed by its position in the group, whatever its tags
@@ -347,20 +350,28 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``csr_rst_n`` the ``csr_clk`` domain.
 Both are synchronous and active low, come from the chip's reset controller on
-``csr_clk`` and are timed against ``csr_clk``.
+``csr_clk`` and are timed against ``csr_clk``. The edges at which the ports
+follow them are given in the interface document (Reset timing).
 
-A reset of the ``clk`` domain alone abandons the occasion in flight. While it
-lasts, ``s_axis_tready`` and ``m_axis_tvalid`` are low, ``STATUS.IDLE`` is 0,
-and coefficient memory accesses are answered with SLVERR, as is an access in
-the first ``csr_clk`` cycle after it ends. Afterwards the input discards
-beats until one carries the occasion-start flag, and the threshold is 0. The
-registers of the ``csr_clk`` domain and the memories keep their contents.
+A reset of the ``clk`` domain alone abandons the occasion in flight.
+``s_axis_tready`` and ``m_axis_tvalid`` are low from one ``clk`` edge before
+the reset reaches the units until the last edge at which it acts, so no
+stream transfer meets logic in reset. While it lasts ``STATUS.IDLE`` is 0.
+Coefficient memory accesses taken while it lasts, or in the first ``csr_clk``
+cycle after it ends, are answered with SLVERR and not performed, and an access
+already under way when it comes is answered OKAY only if the core completed
+it. Afterwards the input discards beats until one carries the occasion-start
+flag, and the threshold is 0. The registers of the ``csr_clk`` domain, the
+sticky bits of ``STATUS`` and the memories keep their contents.
 
-A reset of the ``csr_clk`` domain alone sets every register to its reset
-value, which clears the enable bit. The AXI4-Lite ready and valid outputs are
-low while it lasts, and a transaction in progress is abandoned. The occasion
-in flight completes with its own copy of the configuration, and the tile then
-waits, idle, for the enable bit.
+A reset of the ``csr_clk`` domain alone sets the registers of that domain to
+their reset values, which clears the enable bit and the sticky bits of
+``STATUS``. ``THRESHOLD``, ``STATUS.IDLE`` and ``STATUS.RESET`` follow the
+``clk`` domain and are not reset. The AXI4-Lite ready and valid outputs
+are low from one ``csr_clk`` edge before the reset reaches the logic behind
+them until one edge after it has left that logic, and a transaction in
+progress is abandoned. The occasion in flight completes with its own copy of the
+configuration, and the tile then waits, idle, for the enable bit.
 
 Timing of the processing
 ------------------------
@@ -747,8 +758,14 @@ previous occasion's calculation has finished, and holds for the occasion.
 ``rst_n`` is registered by one ``csr_clk`` register, which also tells
 ``srsce_csr`` that the ``clk`` domain is in reset, then by one ``clk`` register
 and by one ``clk`` register for each unit. ``csr_rst_n`` is registered by one
-``csr_clk`` register. Only control registers are reset. Banks, COEF, POWER and
-the datapath keep their contents.
+``csr_clk`` register. The stream port registers take the reset from the first
+``clk`` register and the AXI4-Lite ready and valid registers take ``csr_rst_n``
+from its pin and from its register, so that each port is quiet one edge before
+the logic behind it and stays quiet until that logic has left the reset.
+The sticky bits of ``STATUS``, which ``srsce_axis_in`` holds on ``clk``, and
+the input's acceptance of a start beat take the registered ``csr_rst_n``.
+Only control registers are reset. Banks, COEF, POWER and the datapath keep
+their contents.
 
 Physical design
 ---------------
