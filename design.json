@@ -59,12 +59,12 @@
       "+test=workload",
       "+test=stall240 +seed=1",
       "+test=latency",
-      "+test=reset_core",
-      "+test=reset_csr",
-      "+test=registers",
+      "+test=reset_core,reset_ports",
+      "+test=reset_csr,reset_start",
+      "+test=registers,reset_coef",
       "+test=occasions",
       "+test=radix",
-      "+test=errors",
+      "+test=errors,reset_status",
       "+test=coef_stall",
       "+test=small48 +seed=3",
       "+test=stall240 +seed=2"

@@ -45,10 +45,8 @@ module srsce_tb;
   localparam int E_RADIX5 = 33;
   localparam int G_TAIL = 34;
 
-  // reset effects reach the ports through registers, so host port checks start this many csr_clk cycles into a reset
-  localparam int CSR_RESET_GRACE = 2;
-
-  // clk edges from the csr_clk edge that samples rst_n to the edge that quiets or frees the stream ports
+  // clk edges from the csr_clk edge that samples rst_n low (or high again) to the edge after which the stream ports
+  // must be low (or may rise)
   localparam int CORE_RESET_EDGES = 2;
 
   real period_ns = 0.904224;
@@ -146,23 +144,38 @@ module srsce_tb;
 
   // verdict
   int errors = 0;
+  int test_first_error = 0;
+  string test_names [$];
+  int test_errors [$];
   longint watchdog_cycles = 100000;
+  longint watchdog_start = 0;
 
   function automatic void fail(input string message);
     errors = errors + 1;
-    if (errors <= MESSAGE_PRINTS) begin
+    if (errors - test_first_error <= MESSAGE_PRINTS) begin
       $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // errors of each test of a run with more than one
+  function automatic void report_tests(input int last_errors);
+    test_errors.push_back(last_errors);
+    if (test_names.size() > 1) begin
+      foreach (test_names[index]) begin
+        $display("test %s: %0d errors", test_names[index], test_errors[index]);
+      end
     end
   endfunction
 
   function automatic void stop(input string message);
     $display("ERROR cycle %0d: %s", cycle, message);
+    report_tests(errors + 1 - test_first_error);
     $display("BENCH FAIL (%0d errors)", errors + 1);
     $finish;
   endfunction
 
   always @(posedge clk) begin
-    if (cycle > watchdog_cycles) begin
+    if (cycle - watchdog_start > watchdog_cycles) begin
       stop($sformatf("watchdog: no end after %0d clk cycles", watchdog_cycles));
     end
   end
@@ -282,7 +295,8 @@ module srsce_tb;
   longint in_time [IN_BEATS_MAX];
   bit monitors_on = 1'b0;
   bit core_reset_check = 1'b0;
-  int core_reset_tail = 0;
+  longint core_reset_edge = -1;
+  longint core_release_edge = -1;
 
   always @(posedge clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
@@ -315,11 +329,17 @@ module srsce_tb;
       end
     end
 
-    if (monitors_on && (core_reset_check || core_reset_tail > 0) && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
-      fail($sformatf("s_axis_tready %b and m_axis_tvalid %b during the clk domain reset", s_axis_tready, m_axis_tvalid));
+    // stream ports low after edge A + 2 and until edge R + 2, with A and R taken from rst_n at the csr_clk edges
+    if (csr_clk && !rst_n && (core_reset_edge < 0 || core_release_edge >= 0)) begin
+      core_reset_edge = cycle;
+      core_release_edge = -1;
+    end else if (csr_clk && rst_n && core_reset_edge >= 0 && core_release_edge < 0) begin
+      core_release_edge = cycle;
     end
-    if (core_reset_tail > 0) begin
-      core_reset_tail = core_reset_tail - 1;
+    if (monitors_on && core_reset_edge >= 0 && cycle > core_reset_edge + CORE_RESET_EDGES
+        && (core_release_edge < 0 || cycle <= core_release_edge + CORE_RESET_EDGES)
+        && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+      fail($sformatf("s_axis_tready %b and m_axis_tvalid %b during the clk domain reset", s_axis_tready, m_axis_tvalid));
     end
   end
 
@@ -419,7 +439,7 @@ module srsce_tb;
   int write_responses = 0;
   int read_addresses = 0;
   int read_responses = 0;
-  bit csr_reset_check = 1'b0;
+  int csr_reset_edges = 0;
   bit b_held = 1'b0;
   bit r_held = 1'b0;
   logic [1:0] b_held_response = '0;
@@ -468,10 +488,13 @@ module srsce_tb;
         r_held = s_axil_rvalid === 1'b1 && !s_axil_rready;
         r_held_response = {s_axil_rresp, s_axil_rdata};
       end
-      if (csr_reset_check && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
-        fail("AXI4-Lite ready or valid high during the csr_clk domain reset");
+      // no transfer from the second edge that samples csr_rst_n low to the first that samples it high again
+      if (csr_reset_edges > 0 && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+        fail($sformatf("AXI4-Lite ready or valid high during the csr_clk domain reset, at edge A + %0d",
+                       2 * csr_reset_edges));
       end
     end
+    csr_reset_edges = csr_rst_n ? 0 : csr_reset_edges + 1;
   end
 
   // host transaction engine
@@ -486,6 +509,11 @@ module srsce_tb;
   bit host_release_csr = 1'b0;
   int host_release_ahead = 0;
   int host_reset_after = 0;
+  bit host_assert_csr = 1'b0;
+  int host_csr_release_after = 0;
+  int host_core_reset_after = 0;
+  int csr_release_left = 0;
+  int core_reset_left = 0;
   logic [12:0] host_write_address = '0;
   logic [31:0] host_write_data = '0;
   logic [3:0] host_write_strobe = '0;
@@ -554,14 +582,16 @@ module srsce_tb;
       if (host_release_core) begin
         rst_n <= 1'b1;
         core_reset_check = 1'b0;
-        core_reset_tail = 2 * CORE_RESET_EDGES - 1;
       end
       if (host_release_csr) begin
         csr_rst_n <= 1'b1;
-        csr_reset_check = 1'b0;
       end
       host_release_core = 1'b0;
       host_release_csr = 1'b0;
+      csr_release_left = host_csr_release_after;
+      core_reset_left = host_core_reset_after;
+      host_csr_release_after = 0;
+      host_core_reset_after = 0;
       if (host_do_write) begin
         s_axil_awaddr <= host_write_address;
         s_axil_awvalid <= 1'b1;
@@ -576,6 +606,20 @@ module srsce_tb;
       s_axil_bready <= host_do_write && host_ready();
       s_axil_rready <= host_do_read && host_ready();
     end
+
+    // resets timed from the edge that picks up a request; a count of 1 acts at that edge
+    if (csr_release_left > 0) begin
+      csr_release_left = csr_release_left - 1;
+      if (csr_release_left == 0) begin
+        csr_rst_n <= 1'b1;
+      end
+    end
+    if (core_reset_left > 0) begin
+      core_reset_left = core_reset_left - 1;
+      if (core_reset_left == 0) begin
+        rst_n <= 1'b0;
+      end
+    end
   end
 
   // requests are posted between csr_clk edges and taken at the next edge
@@ -585,9 +629,14 @@ module srsce_tb;
     if (host_release_ahead > 0) begin
       rst_n = 1'b1;
       core_reset_check = 1'b0;
-      core_reset_tail = CORE_RESET_EDGES + 1;
       repeat (host_release_ahead - 1) @(negedge csr_clk);
       host_release_ahead = 0;
+    end
+
+    // the request is then made valid just after the first edge that samples csr_rst_n low
+    if (host_assert_csr) begin
+      csr_rst_n = 1'b0;
+      host_assert_csr = 1'b0;
     end
     host_do_write = do_write;
     host_write_address = write_address;
@@ -887,6 +936,10 @@ module srsce_tb;
   localparam int STEP_GROUP_INTERVAL = 23;
   localparam int STEP_GROUP_STIMULUS = 24;
   localparam int STEP_FIRST_LATENCY = 25;
+  localparam int STEP_CSR_PULSE = 26;
+  localparam int STEP_COEF_RESET = 27;
+  localparam int STEP_CSR_START = 28;
+  localparam int STEP_TEST = 29;
 
   localparam int KNOB_READY = 0;
   localparam int KNOB_GAPS = 1;
@@ -984,6 +1037,18 @@ module srsce_tb;
           what);
     endfunction
 
+    // write and read made valid just after the first edge that samples csr_rst_n low, which stays low for `cycles`
+    static function void csr_reset_both(input longint write_address, input longint write_data,
+                                           input longint read_address, input longint read_value, input longint cycles,
+                                           input string what);
+      add(STEP_BOTH, write_address, write_data, read_address, read_value, OKAY | (OKAY << 2) | (cycles << 8), what);
+    endfunction
+
+    // every test after the first of a run starts with a reset of both domains, as at power-up
+    static function void begin_test(input bit restart, input string name);
+      add(STEP_TEST, longint'(restart), 0, 0, 0, 0, name);
+    endfunction
+
     static function void wait_idle(input string what);
       add(STEP_WAIT_IDLE, 0, 0, 0, 0, 0, what);
     endfunction
@@ -1008,18 +1073,22 @@ module srsce_tb;
       add(STEP_START, 0, 0, 0, 0, 0, "");
     endfunction
 
-    static function void program_occasion(input bit coefficients, input bit enable);
-      write_ok(ADDR_CTRL, 0);
-      wait_idle("before programming an occasion");
-      if (coefficients) begin
-        add(STEP_COEF_IMAGE, 0, 0, 0, 0, 0, "coefficient image");
-      end
+    static function void write_configuration();
       add(STEP_WRITE, ADDR_LENGTH, 0, 4'hf, OKAY, FROM_CONFIG, "LENGTH");
       add(STEP_WRITE, ADDR_USERS, 1, 4'hf, OKAY, FROM_CONFIG, "USERS");
       add(STEP_WRITE, ADDR_FACTOR, 2, 4'hf, OKAY, FROM_CONFIG, "FACTOR");
       for (int user = 0; user < WINDOWS; user++) begin
         add(STEP_WRITE, ADDR_WINDOW + 4 * user, 3 + user, 4'hf, OKAY, FROM_CONFIG, "WINDOW");
       end
+    endfunction
+
+    static function void program_occasion(input bit coefficients, input bit enable);
+      write_ok(ADDR_CTRL, 0);
+      wait_idle("before programming an occasion");
+      if (coefficients) begin
+        add(STEP_COEF_IMAGE, 0, 0, 0, 0, 0, "coefficient image");
+      end
+      write_configuration();
       add(STEP_READ, ADDR_THRESHOLD, 15, ALL, OKAY, FROM_CONFIG, "threshold before the occasion");
       if (enable) begin
         write_ok(ADDR_CTRL, 1);
@@ -1085,7 +1154,7 @@ module srsce_tb;
       start();
       end_occasion(0, "lat192");
       add(STEP_LATENCY, 1, 0, 0, 0, 0, "lat192");
-      add(STEP_CORE_PULSE, 0, 0, 0, 0, 0, "");
+      add(STEP_CORE_PULSE, 8, 0, 0, 0, 0, "");
       load("lat480", 0);
       add(STEP_INPUT_GAPS, 1, 0, 0, 0, 0, "");
       program_occasion(1'b1, 1'b1);
@@ -1468,7 +1537,131 @@ module srsce_tb;
       end
     endfunction
 
+    static function void test_reset_ports();
+      set_knob(KNOB_WATCHDOG, 40000);
+
+      // input stream in the middle of a load, at both phases of csr_clk
+      for (int beats = 64; beats <= 65; beats++) begin
+        write_ok(ADDR_LENGTH, 768);
+        write_ok(ADDR_USERS, 1);
+        write_ok(ADDR_CTRL, 1);
+        add(STEP_GROUP_STIMULUS, 768, 0, 0, 0, 0, "");
+        start();
+        add(STEP_WAIT_INPUTS, 4000, beats, 0, 0, 0, "input beats before the clk domain reset");
+        core_reset_enter("reset during a load");
+        both_step(coef_entry_address(7, 3), 32'h0bad_0003, ADDR_ID, ID_VALUE, SLVERR, OKAY, 1, 0,
+                  "coefficient write and ID read in the first cycle after the clk domain reset");
+        add(STEP_WAIT_INPUTS, 4000, 0, 0, 0, 0, "beats without the start flag after the reset");
+      end
+
+      // output stream held by a full output fifo
+      load("small48", 0);
+      program_occasion(1'b1, 1'b1);
+      start();
+      wait_outputs(0, 0, 5, "before the reset with the output fifo full");
+      set_knob(KNOB_READY, 0);
+      wait_clk(24);
+      core_reset_enter("reset with the output fifo full");
+      both_step(ADDR_FACTOR, 32'h30, ADDR_ID, ID_VALUE, OKAY, OKAY, 1, 0,
+                "FACTOR write and ID read in the first cycle after the clk domain reset");
+      set_knob(KNOB_READY, 100);
+      add(STEP_WAIT_INPUTS, 4000, 0, 0, 0, 0, "beats without the start flag after the reset");
+      wait_clk(200);
+      load("small48", 0);
+      program_occasion(1'b0, 1'b1);
+      start();
+      end_occasion(0, "occasion after the stream port resets");
+
+      // host requests made valid just after edge A are held until the csr_clk domain reset ends
+      write_ok(ADDR_LENGTH, 24);
+      write_ok(ADDR_FACTOR, 32'h21);
+      csr_reset_both(ADDR_FACTOR, 32'h5a, ADDR_LENGTH, 768, 10,
+                     "FACTOR write and LENGTH read made valid as the csr_clk domain reset starts");
+      read_step(ADDR_FACTOR, 32'h5a, "FACTOR written after the csr_clk domain reset");
+      read_step(ADDR_LENGTH, 768, "LENGTH after the csr_clk domain reset");
+    endfunction
+
+    static function void test_reset_status();
+      set_knob(KNOB_WATCHDOG, 40000);
+
+      // a clk domain reset alone keeps the sticky bits
+      load("small48", 0);
+      add(STEP_TAG_ERRORS, 0, 0, 0, 0, 0, "");
+      program_occasion(1'b1, 1'b1);
+      start();
+      end_occasion(STATUS_ERRORS, "occasion with tag errors");
+      add(STEP_CORE_PULSE, 10, 0, 0, 0, 0, "");
+      wait_idle("after the clk domain reset");
+      read_step(ADDR_STATUS, STATUS_IDLE | STATUS_ERRORS, "STATUS after a clk domain reset alone");
+      read_step(ADDR_THRESHOLD, 0, "THRESHOLD after a clk domain reset alone");
+      write_ok(ADDR_STATUS, STATUS_ERRORS);
+      read_step(ADDR_STATUS, STATUS_IDLE, "STATUS cleared by the host after the clk domain reset");
+
+      // a csr_clk domain reset alone clears them
+      load("small48", 0);
+      add(STEP_TAG_ERRORS, 0, 0, 0, 0, 0, "");
+      program_occasion(1'b0, 1'b1);
+      start();
+      end_occasion(STATUS_ERRORS, "second occasion with tag errors");
+      add(STEP_CSR_PULSE, 10, 0, 0, 0, 0, "");
+      read_step(ADDR_STATUS, STATUS_IDLE, "STATUS after a csr_clk domain reset alone");
+      read_step(ADDR_CTRL, 0, "CTRL after a csr_clk domain reset alone");
+    endfunction
+
+    static function void test_reset_coef();
+      longint value;
+      set_knob(KNOB_WATCHDOG, 30000);
+      wait_idle("after reset");
+
+      // write transferred 8, 6, 4, 2 and 0 clk edges before edge A, each followed by ten csr_clk cycles of rst_n
+      for (int ahead = 4; ahead >= 0; ahead--) begin
+        value = 32'h1357_9bdf ^ (ahead * 32'h1111_1111);
+        write_step(coef_entry_address(100 + ahead, ahead % 4), value, 4'hf, OKAY, "coefficient entry before the reset");
+        read_step(coef_entry_address(100 + ahead, ahead % 4), value, "coefficient entry before the reset");
+        add(STEP_COEF_RESET, 100 + ahead, ahead % 4, ahead, value, 0,
+            $sformatf("coefficient write transferred at edge A - %0d", 2 * ahead));
+      end
+    endfunction
+
+    static function void test_reset_start();
+      set_knob(KNOB_WATCHDOG, 40000);
+
+      // start beat first offered just after edge A + 2, A and A + 1
+      for (int offset = 2; offset >= 0; offset--) begin
+        load("radix", 1);
+        if (offset != 2) begin
+          add(STEP_CORE_PULSE, 8, 0, 0, 0, 0, "");
+        end
+        program_occasion(offset == 2, 1'b1);
+        add(STEP_CSR_START, offset, 8, 0, 0, 0, "");
+        if (offset == 2) begin
+          wait_clk(400);
+          add(STEP_CHECK_INPUTS, 0, 0, 0, 0, 0, "start beat offered after the csr_clk domain reset cleared ENABLE");
+          read_step(ADDR_CTRL, 0, "CTRL after the csr_clk domain reset");
+          read_step(ADDR_LENGTH, 768, "LENGTH after the csr_clk domain reset");
+        end
+
+        // the same configuration again, so that a start beat taken before ENABLE was cleared gives the same outputs
+        write_configuration();
+        write_ok(ADDR_CTRL, 1);
+        end_occasion(0, $sformatf("occasion with its start beat offered just after edge A + %0d", offset));
+      end
+    endfunction
+
   endclass
+
+  task automatic poll_idle(input string text);
+    longint start_cycle;
+    start_cycle = cycle;
+    host_read_data = '0;
+    while (!host_read_data[0]) begin
+      host_transfer(1'b0, '0, '0, '0, 1'b1, ADDR_STATUS);
+      check_read(OKAY, '0, '0, text);
+      if (cycle - start_cycle > 400000) begin
+        stop($sformatf("STATUS.IDLE never rose: %s", text));
+      end
+    end
+  endtask
 
   // step interpreter
   task automatic execute(input int index);
@@ -1480,6 +1673,8 @@ module srsce_tb;
     string text;
     longint start_cycle;
     logic [31:0] value;
+    logic [1:0] response;
+    string answer;
     a = Program::step_a[index];
     b = Program::step_b[index];
     c = Program::step_c[index];
@@ -1502,20 +1697,14 @@ module srsce_tb;
         host_release_core = e[4];
         host_release_csr = e[5];
         host_release_ahead = int'(e[7:6]);
+        host_assert_csr = e[15:8] != 0;
+        host_csr_release_after = int'(e[15:8]);
         host_transfer(1'b1, 13'(a), 32'(b), 4'hf, 1'b1, 13'(c));
         check_write(e & 3, text);
         check_read((e >> 2) & 3, 32'(d), 32'hffff_ffff, text);
       end
       STEP_WAIT_IDLE: begin
-        value = '0;
-        while (!value[0]) begin
-          host_transfer(1'b0, '0, '0, '0, 1'b1, ADDR_STATUS);
-          check_read(OKAY, '0, '0, text);
-          value = host_read_data;
-          if (cycle - start_cycle > 400000) begin
-            stop($sformatf("STATUS.IDLE never rose: %s", text));
-          end
-        end
+        poll_idle(text);
       end
       STEP_COEF_IMAGE: begin
         if (config_word[19][0]) begin
@@ -1576,7 +1765,10 @@ module srsce_tb;
           KNOB_HOLD: host_hold_pct = int'(b);
           KNOB_STALL_OFFSET: stall_offset = int'(b);
           KNOB_STALL_CYCLES: stall_cycles = int'(b);
-          KNOB_WATCHDOG: watchdog_cycles = b;
+          KNOB_WATCHDOG: begin
+            watchdog_cycles = b;
+            watchdog_start = cycle;
+          end
           default: stop("unknown knob");
         endcase
       end
@@ -1597,14 +1789,64 @@ module srsce_tb;
       STEP_CSR_ASSERT: begin
         host_reset_after = 3;
         host_transfer(1'b1, ADDR_FACTOR, 32'h33, 4'hf, 1'b0, '0);
-        repeat (CSR_RESET_GRACE) @(negedge csr_clk);
-        csr_reset_check = 1'b1;
       end
       STEP_CORE_PULSE: begin
         @(negedge csr_clk);
         rst_n = 1'b0;
-        repeat (8) @(negedge csr_clk);
+        repeat (a) @(negedge csr_clk);
         rst_n = 1'b1;
+        repeat (2) @(negedge csr_clk);
+      end
+      STEP_CSR_PULSE: begin
+        @(negedge csr_clk);
+        csr_rst_n = 1'b0;
+        repeat (a) @(negedge csr_clk);
+        csr_rst_n = 1'b1;
+        repeat (2) @(negedge csr_clk);
+      end
+      STEP_COEF_RESET: begin
+        host_core_reset_after = int'(c) + 1;
+        fork
+          host_transfer(1'b1, coef_address(a, b), ~32'(d), 4'hf, 1'b0, '0);
+          begin
+            wait (!rst_n);
+            repeat (10) @(posedge csr_clk);
+            @(negedge csr_clk);
+            rst_n = 1'b1;
+          end
+        join
+        response = host_write_response;
+        poll_idle(text);
+        host_transfer(1'b0, '0, '0, '0, 1'b1, coef_address(a, b));
+        answer = response === OKAY ? "OKAY" : response === SLVERR ? "SLVERR" : $sformatf("%b", response);
+        $display("%s: answered %s, entry %h after the reset", text, answer, host_read_data);
+        if (host_read_response !== OKAY) begin
+          fail($sformatf("%s: read back answered %0d", text, host_read_response));
+        end else if (response === OKAY && host_read_data !== ~32'(d)) begin
+          fail($sformatf("%s: answered OKAY, but the entry reads %h and not the written %h", text, host_read_data,
+                         ~32'(d)));
+        end else if (response === SLVERR && host_read_data !== 32'(d)) begin
+          fail($sformatf("%s: answered SLVERR, but the entry reads %h and not the kept %h", text, host_read_data,
+                         32'(d)));
+        end else if (response !== OKAY && response !== SLVERR) begin
+          fail($sformatf("%s: answered %0d", text, response));
+        end
+      end
+      STEP_CSR_START: begin
+        @(negedge csr_clk);
+        @(negedge clk);
+        csr_rst_n = 1'b0;
+        fork
+          begin
+            repeat (a) @(negedge clk);
+            start_stream();
+          end
+          begin
+            repeat (b) @(posedge csr_clk);
+            @(negedge clk);
+            csr_rst_n = 1'b1;
+          end
+        join
         repeat (2) @(negedge csr_clk);
       end
       STEP_INPUT_GAPS: begin
@@ -1631,6 +1873,17 @@ module srsce_tb;
       STEP_FIRST_LATENCY: begin
         check_first_latency();
       end
+      STEP_TEST: begin
+        if (a != 0) begin
+          restart();
+        end
+        if (test_names.size() > 0) begin
+          test_errors.push_back(errors - test_first_error);
+        end
+        test_names.push_back(text);
+        test_first_error = errors;
+        $display("test %s from clk cycle %0d", text, cycle);
+      end
       default: stop($sformatf("unknown step %0d", Program::step_kind[index]));
     endcase
   endtask
@@ -1645,41 +1898,162 @@ module srsce_tb;
     monitors_on = 1'b1;
   endtask
 
-  // main
-  initial begin
-    string test_name;
-    test_name = "";
-    for (int beat = 0; beat < IN_BEATS_MAX; beat++) begin
-      in_gap[beat] = 0;
-      in_time[beat] = 0;
-    end
-    for (int group = 0; group < GROUPS; group++) begin
-      out_group_time[group] = -1;
-    end
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cases=%s", case_root));
-    Program::root = case_root;
+  function automatic void seed_random();
     input_random = scramble(32'h9e37_79b9 ^ seed);
     output_random = scramble(32'h85eb_ca6b ^ (seed << 8));
     host_random = scramble(32'hc2b2_ae35 ^ (seed << 16));
     test_random = scramble(32'h27d4_eb2f ^ (seed << 4));
+  endfunction
+
+  // bench state and knobs as declared
+  function automatic void restore_defaults();
+    s_axis_tdata = '0;
+    s_axis_tuser = '0;
+    s_axis_tlast = 1'b0;
+    s_axis_tvalid = 1'b0;
+    m_axis_tready = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+
+    watchdog_cycles = 100000;
+    watchdog_start = cycle;
+
+    length = 0;
+    users = 0;
+    in_beats = 0;
+    out_beats = 0;
+    user_beats = 1;
+    group_beats = 1;
+
+    in_pos = 0;
+    in_count = 0;
+    in_wait = -1;
+    in_gap_pct = 0;
+    for (int beat = 0; beat < IN_BEATS_MAX; beat++) begin
+      in_gap[beat] = 0;
+      in_time[beat] = 0;
+    end
+    core_reset_check = 1'b0;
+    core_reset_edge = -1;
+    core_release_edge = -1;
+
+    out_pos = 0;
+    out_count = 0;
+    mismatches = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      out_group_time[group] = -1;
+    end
+    ready_pct = 100;
+    stall_offset = -1;
+    stall_cycles = 0;
+    long_stall_beat = -1;
+    long_stall_cycles = 0;
+    stall_left = 0;
+    abandon_outputs = 1'b0;
+    outputs_unchecked = 1'b0;
+    first_out_tags = '0;
+    out_held = 1'b0;
+    out_held_beat = '0;
+    last_out_ns = 0.0;
+
+    write_addresses = 0;
+    write_datas = 0;
+    write_responses = 0;
+    read_addresses = 0;
+    read_responses = 0;
+    csr_reset_edges = 0;
+    b_held = 1'b0;
+    r_held = 1'b0;
+    b_held_response = '0;
+    r_held_response = '0;
+
+    host_hold_pct = 0;
+    host_request = 1'b0;
+    host_active = 1'b0;
+    host_do_write = 1'b0;
+    host_do_read = 1'b0;
+    host_write_done = 1'b0;
+    host_read_done = 1'b0;
+    host_release_core = 1'b0;
+    host_release_csr = 1'b0;
+    host_release_ahead = 0;
+    host_reset_after = 0;
+    host_assert_csr = 1'b0;
+    host_csr_release_after = 0;
+    host_core_reset_after = 0;
+    csr_release_left = 0;
+    core_reset_left = 0;
+    host_write_address = '0;
+    host_write_data = '0;
+    host_write_strobe = '0;
+    host_read_address = '0;
+    host_write_response = '0;
+    host_read_response = '0;
+    host_read_data = '0;
+    host_start = 0;
+  endfunction
+
+  // The ports are quieted at a falling clk edge, away from the edges at which the tile samples them. The monitors stay
+  // off from there until two csr_clk cycles after the release, as at power-up.
+  task automatic restart();
+    @(negedge clk);
+    monitors_on = 1'b0;
+    restore_defaults();
+    @(negedge csr_clk);
+    seed_random();
+    reset_both();
+  endtask
+
+  // main
+  initial begin
+    string test_name;
+    string names [$];
+    int from;
+    test_name = "";
+    restore_defaults();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    Program::root = case_root;
+    seed_random();
     $display("test %s, seed %0d, clk period %0.6f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload": Program::test_workload();
-      "stall240": Program::test_stall240();
-      "latency": Program::test_latency();
-      "reset_core": Program::test_reset_core();
-      "reset_csr": Program::test_reset_csr();
-      "registers": Program::test_registers();
-      "occasions": Program::test_occasions();
-      "radix": Program::test_radix();
-      "errors": Program::test_errors();
-      "coef_stall": Program::test_coef_stall();
-      "small48": Program::test_small48();
-      default: stop($sformatf("unknown test '%s'", test_name));
-    endcase
+    // tests separated by commas run in order in one run
+    from = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        names.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+    foreach (names[index]) begin
+      Program::begin_test(index > 0, names[index]);
+      case (names[index])
+        "workload": Program::test_workload();
+        "stall240": Program::test_stall240();
+        "latency": Program::test_latency();
+        "reset_core": Program::test_reset_core();
+        "reset_csr": Program::test_reset_csr();
+        "registers": Program::test_registers();
+        "occasions": Program::test_occasions();
+        "radix": Program::test_radix();
+        "errors": Program::test_errors();
+        "coef_stall": Program::test_coef_stall();
+        "small48": Program::test_small48();
+        "reset_ports": Program::test_reset_ports();
+        "reset_status": Program::test_reset_status();
+        "reset_coef": Program::test_reset_coef();
+        "reset_start": Program::test_reset_start();
+        default: stop($sformatf("unknown test '%s'", names[index]));
+      endcase
+    end
 
     reset_both();
     for (int index = 0; index < Program::step_kind.size(); index++) begin
@@ -1687,6 +2061,7 @@ module srsce_tb;
     end
 
     repeat (16) @(negedge clk);
+    report_tests(errors - test_first_error);
     $display("%0d clk cycles", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

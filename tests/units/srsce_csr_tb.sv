@@ -5,7 +5,8 @@ module srsce_csr_tb;
 
   logic clk = 1'b0;
   logic csr_clk = 1'b0;
-  logic reset;
+  logic port_reset;
+  logic reset = 1'b1;
   logic core_reset_csr;
 
   logic [12:0] awaddr;
@@ -49,9 +50,13 @@ module srsce_csr_tb;
   always #5 clk = ~clk;
   always @(posedge clk) csr_clk <= ~csr_clk;
 
+  // port_reset stands for the csr_rst_n pin, and reset for its csr_clk register
+  always @(posedge csr_clk) reset <= port_reset;
+
   srsce_csr dut (
     .csr_clk           (csr_clk),
     .reset             (reset),
+    .port_reset        (port_reset),
     .core_reset_csr    (core_reset_csr),
     .s_axil_awaddr     (awaddr),
     .s_axil_awvalid    (awvalid),
@@ -213,7 +218,7 @@ module srsce_csr_tb;
     logic [1:0]  response;
     logic [31:0] value;
 
-    reset = 1'b1;
+    port_reset = 1'b1;
     core_reset_csr = 1'b1;
     awvalid = 1'b0;
     wvalid = 1'b0;
@@ -231,7 +236,7 @@ module srsce_csr_tb;
     repeat (4) @(negedge csr_clk);
     check("awready in reset", 32'(awready), 0);
     check("bvalid in reset", 32'(bvalid), 0);
-    reset = 1'b0;
+    port_reset = 1'b0;
     repeat (2) @(negedge csr_clk);
 
     // an access presented in the first cycle after the core reset ends
