@@ -1,4 +1,4 @@
-.PHONY: all synth floorplan place cts route final signoff own-checks check-place check-floorplan early picture picture-final bumps clean-flow FORCE
+.PHONY: all synth floorplan place cts route final eco signoff own-checks check-place check-floorplan early picture picture-final bumps clean-flow FORCE
 all: place
 
 # implementation flow
@@ -47,11 +47,12 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: check-place
 
-# clock tree, routing and streaming
+# clock tree, routing, streaming and the flavour ECO
 # these stages read flow/stages.mk, which adds their settings to flow/config.mk, so that a change to them
 # reruns no stage before the clock tree
 ORFS_LATE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/stages.mk \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ECO_RESULTS := $(FLOW_BUILD)/results/asap7/srsce/eco
 
 $(FLOW_BUILD)/cts.key: $(FLOW_BUILD)/place.key FORCE
 	@$(call stage_key,$@,$<,flow/stages.mk flow/cts.tcl flow/cts_repair.tcl flow/clock_slew.tcl flow/port_buffers.tcl)
@@ -62,6 +63,9 @@ $(FLOW_BUILD)/route.key: $(FLOW_BUILD)/cts.key FORCE
 $(FLOW_BUILD)/final.key: $(FLOW_BUILD)/route.key FORCE
 	@$(call stage_key,$@,$<,flow/stages.mk flow/final_rc.tcl)
 
+$(FLOW_BUILD)/eco.key: $(FLOW_BUILD)/final.key FORCE
+	@$(call stage_key,$@,$<,flow/stages.mk flow/eco_flavour.tcl flow/hold_swap.tcl constraints/srsce_func.sdc)
+
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.key $(FLOW_RESULTS)/3_place.odb
 	$(ORFS_LATE) do-cts
 
@@ -71,13 +75,24 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_BUILD)/route.key $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_BUILD)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_LATE) do-finish do-gds
 
+# the ECO changes threshold voltage flavours on the routed database and writes it as the fill stage of the eco
+# variant, whose report and stream steps then run as for the base
+$(ECO_RESULTS)/6_final.gds: $(FLOW_BUILD)/eco.key $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_flavour.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	$(ORFS_LATE) FLOW_VARIANT=eco do-6_report do-gds
+
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
 
-# whole sign-off of the routed layout, with the project's own checks and the two measurements on it run
+# whole sign-off of the ECO's layout, with the project's own checks and the two measurements on it run
 # beside it; every step runs, and the target fails if any of them failed
-SIGNOFF_VARIANT ?= base
+SIGNOFF_VARIANT ?= eco
 SIGNOFF_RESULTS = $(FLOW_BUILD)/results/asap7/srsce/$(SIGNOFF_VARIANT)
 SIGNOFF_THREADS ?= 8
 # --record renews runs/signoff.csv with the run's figures

@@ -1,6 +1,6 @@
 .PHONY: measure measure-selftest
 
-SIGNOFF_VARIANT ?= base
+SIGNOFF_VARIANT ?= eco
 MEASURE_NETLIST ?= build/flow/results/asap7/srsce/$(SIGNOFF_VARIANT)/6_final.v
 MEASURE_WORK ?= build/measure
 MEASURE_SEED ?= 1
