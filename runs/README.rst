@@ -164,6 +164,18 @@ estimate.
      - 115,394
      - 30,517 with macros
      - r13_eco.rst
+   * - 14
+     - reset mend; clean checkout of commit d07df7b with the locked limits beside it
+     - routed layout met hold with the flow's input hold margin and missed slew on one net; flavour ECO
+       of commit 8ae66f5 (3 slew and 8 hold swaps, no wire changed); whole sign-off: SIGNOFF PASS
+     - +22.5 (sign-off, SS)
+     - 0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0 after 7 router passes
+     - 117,501
+     - 30,660 with macros
+     - r14_reset_mend.rst
 
 Run 4 took 31:42 on 8 threads from a clean synthesis: synthesis 2:30, floorplan 1:40, global placement
 8:27, repair 10:57, detailed placement 2:40, placement check 2:30. Its worst path before repair
