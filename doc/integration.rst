@@ -10,10 +10,8 @@ and registers are defined in the Specification of the SRS channel estimator
 tile and the Interface of the SRS channel estimator tile. This document gives
 what the chip needs to place, clock, power and time the tile.
 
-Layout figures are those of the signed-off layout, run 12 (run 11's routed
-block after its ECO round, routed again), as recorded in Run 12 (``runs/``),
-except where a figure names release 1.0, the routed layout of run 10 before its
-ECO round (Release 1.0, ``runs/``), which is not signed off.
+Layout figures are those of the signed-off layout, run 14 (the routed block
+after its flavour ECO), as recorded in Run 14 (``runs/``).
 
 Abstract
 --------
@@ -118,7 +116,7 @@ insertion delay is that mean arrival, so that the tile's registers are clocked
 together with those of the demapper and the weight block. The tile balances
 its ``csr_clk`` tree to its ``clk`` tree.
 
-.. list-table:: Insertion delay of the tile, run 12 (ps)
+.. list-table:: Insertion delay of the tile, run 14 (ps)
    :header-rows: 1
    :widths: 46 10 10 10 24
 
@@ -128,31 +126,31 @@ its ``csr_clk`` tree to its ``clk`` tree.
      - FF
      - measured by
    * - ``clk``, mean arrival at the registers
-     - 264.8
-     - 201.3
-     - 169.1
+     - 258.7
+     - 197.3
+     - 165.9
      - sign-off
    * - registers on port paths, farthest from that mean (limit 45.2)
-     - 33.3
-     - 34.9
-     - 35.9
+     - 32.9
+     - 36.7
+     - 40.4
      - sign-off
    * - ``clk``, mean arrival at the registers and SRAMs
-     - 286.7
+     - 280.3
      - not measured
-     - 181.9
+     - 178.7
      - own clock check
    * - ``csr_clk``, mean arrival at its registers, and spread
-     - 295.7, 11.7
+     - 293.4, 10.9
      - not measured
-     - 176.5, 10.4
+     - 177.1, 9.1
      - own clock check
 
 The own clock check counts the SRAMs too and reads the flow's final
 extraction, where sign-off counts the registers alone on its own extraction.
 Its ``csr_clk`` figure is therefore compared with its own ``clk`` figure, and
-lies 9.0 ps later at SS and 5.4 ps earlier at FF. Sign-off's mean
-``csr_clk`` arrival at the registers is 277.1, 206.4 and 165.8 ps at SS, TT and
+lies 13.1 ps later at SS and 1.6 ps earlier at FF. Sign-off's mean
+``csr_clk`` arrival at the registers is 275.0, 206.0 and 166.4 ps at SS, TT and
 FF.
 
 Resets
@@ -252,10 +250,10 @@ depends on the length alone. Input gaps, host traffic and the threshold
 calculation do not change it. The weight block schedules against the figure
 of the specification (Schedule, table of latency and group interval of every
 length), which is 7,152 cycles (6.47 us) at 768 points, against a limit of
-8,700. In run 12's sign-off the testbench counted 1,532, 4,552 and 7,152
+8,700. In run 14's sign-off the testbench counted 1,532, 4,552 and 7,152
 cycles at 192, 480 and 768 points, and found the other 24 lengths equal to the
-specification too. ``make measure`` counted the same on run 12's final
-netlist, in every group (``runs/r12_eco.rst``).
+specification too. ``make measure`` counted the same on run 14's final
+netlist, in every group (``runs/r14_reset_mend.rst``).
 
 Throughput
 ----------
@@ -281,7 +279,7 @@ chip's 64 antennas take the time of one tile's occasion.
      - 188.9 us
      - 37.8%
 
-The group interval was counted by the testbench's workload run in run 12's
+The group interval was counted by the testbench's workload run in run 14's
 sign-off and equals the specification. It holds with input always valid and
 output always ready. Shorter lengths and fewer users take less, as given in
 the specification (Schedule).
@@ -291,13 +289,13 @@ Scan
 
 Every flip-flop is an ``SDFHx1`` scan flip-flop, in eight chains that start
 and end on the north edge. Chains 0 to 6 run on ``clk`` and chain 7 on
-``csr_clk``. Run 12 has 16,496 flip-flops, 2,295 or 2,296 on each
+``csr_clk``. Run 14 has 16,496 flip-flops, 2,295 or 2,296 on each
 ``clk`` chain and 426 on the ``csr_clk`` chain, and the project's scan check
-shifted the chains of its final layout (``runs/r12_eco.rst``).
+shifted the chains of its final layout (``runs/r14_reset_mend.rst``).
 
 In the shift mode ``scan_en`` is 1, both clocks run at 5 ns, and every clock
 gate is open, so every register shifts. Setup in the shift mode met with
-3.671 ns to spare at SS in run 12. ``SDFHx1`` has only a QN output, so a chain
+3.650 ns to spare at SS in run 14. ``SDFHx1`` has only a QN output, so a chain
 inverts once for every flip-flop and inverter on it, and the pattern source
 takes each chain's polarity from the delivered netlist. In the functional
 mode the chip must hold ``scan_en`` at 0.
@@ -310,32 +308,32 @@ Power and IR drop
 -----------------
 
 At TT (0.70 V, 25 C), with the activity of the testbench's workload (one
-occasion at 768 points and 12 users), run 12's sign-off gives the figures
+occasion at 768 points and 12 users), run 14's sign-off gives the figures
 below. The SRAM figures rest on the typical-only SRAM model and include the
 4 mW a macro that the specification adds to it, so they, and with them the
 total and the drop, are estimates.
 
-.. list-table:: Power at the workload, run 12
+.. list-table:: Power at the workload, run 14
    :header-rows: 1
 
    * - part
      - mW
    * - total
-     - 123.8
+     - 123.6
    * - SRAMs
      - 69.1
    * - clock tree
-     - 19.0
+     - 18.7
    * - internal, switching and leakage of the cells and SRAM models
-     - 65.3, 17.0, 1.5
+     - 65.3, 16.8, 1.5
 
 The static IR drop at that power, fed at the bump positions given under
-Abstract, is 1.05% (7.37 mV) on ``VSS``, at the lane 3 tap SRAM at the east
-end, and 1.36% (9.49 mV) on ``VDD``, at a clock buffer of lane 3, in run 12's
+Abstract, is 1.05% (7.36 mV) on ``VSS``, at the lane 3 tap SRAM at the east
+end, and 1.75% (12.2 mV) on ``VDD``, at a clock buffer of lane 0, in run 14's
 sign-off. The drops of the chip's grid and of the tile add, and the
 specification allows 3% for each rail. The chip's part, from its bumps to the
 tile's M9 straps, must therefore stay within 1.95% (13.6 mV) on ``VSS`` and
-1.64% (11.5 mV) on ``VDD``.
+1.25% (8.8 mV) on ``VDD``.
 
 Views
 -----
@@ -400,20 +398,19 @@ original when it times the ``func`` and ``shift`` modes.
 Status
 ------
 
-Run 12 is signed off: ``make signoff`` reads SIGNOFF PASS with 27 checks
-passed, and the project's own checks pass (``runs/r12_eco.rst``). Setup is met
-by 8.9 ps at SS, hold by 4.5 ps at FF, on the sign-off's own extraction; the
-views' flat timing reads the same. A chip whose flat timing of the tile's
-netlist reads hold a few ps worse than the tile alone has those 4.5 ps at FF.
+Run 14 is signed off: ``make signoff`` reads SIGNOFF PASS with 28 checks
+passed, and the project's own checks pass (``runs/r14_reset_mend.rst``).
+Setup is met by 22.5 ps at SS and hold by 5.7 ps at FF, on sign-off's own
+extraction. A chip whose flat timing of the tile's netlist reads hold a few
+ps worse than the tile alone has those 5.7 ps at FF.
 
 ``make views`` builds the views from this layout, and ``make views-check``
-holds them against flat timing of the netlist and parasitics: it passed, with
-every model arc within its tolerance (Run 12, Views). Run 12's SDC views were
-copies of the project's constraints, which source the sign-off command's
-procedure file. The present flow writes them standalone, as described under
-Views, and ``make views-check`` reads them in a session without that file.
-These views name the register that the procedure chooses with both corners
-loaded, which run 13 found to differ from the register that sign-off
-chooses at each corner, so they do not yet time the ports as sign-off does.
-The LEF gives the M9 straps as the supply pins and covers M8 with an
-obstruction.
+holds them against flat timing of the netlist and parasitics. On run 14's
+views it fails on one arc: the FF Liberty model gives 302.4 ps from ``clk``
+to ``s_axis_tready`` where flat timing reads 310.8 ps, 0.25 ps outside the
+check's tolerance of 8.22 ps. The SDC views name the register that the
+procedure chooses with both corners loaded, which differs from the register
+that sign-off chooses at each corner, so they do not yet time the ports as
+sign-off does: their flat timing reads hold -16.8 ps at FF where sign-off
+reads +5.7 ps. The LEF gives the M9 straps as the supply pins and covers M8
+with an obstruction.

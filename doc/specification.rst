@@ -913,16 +913,22 @@ showed between the clock tree's placement estimate and sign-off's extracted
 parasitics. Electrical repair keeps a 20% margin on slew and capacitance, and
 repair never removes buffers, so that the port buffers stay in place.
 
-The ECO round opens the routed database as sign-off does, with the final
-stage's extraction read before the constraints, and repairs hold with buffers
-to 10 ps over its own timing. Of these, 4 to 6 ps are for a chip's flat timing
-of the tile, which reads hold inside a block that much worse than the block
-alone, and the rest is for what the round's timing and sign-off's read apart.
-That difference has not been measured over many endpoints, and on input paths
-it exceeds the margin, because the round chooses the budgets' reference
-register with both corners loaded while sign-off chooses it at each corner.
+Hold repair after the clock tree and on the global routes keeps 10 ps of
+slack in hand, and 50 ps on paths from inputs, since the flow's constraints
+move the minimum delay of every input 40 ps earlier. Sign-off chooses the
+register that the port budgets count from at each corner alone, while the
+flow's sessions hold the slow and the fast corner and choose one register for
+both, and routing moves the hold of input paths from the global route's
+estimate. Both together took the worst input path of run 13's layout from a
+slack of 10 ps at the global route to a miss at FF in sign-off.
 
-Every stage, from synthesis to the ECO round, chooses cells from one set. It
+An ECO on the routed database then changes threshold voltage flavours only,
+which share footprint and pins, so no wire changes. Opened as sign-off opens
+a session, it swaps the driver of each net whose slew exceeds 300 ps to a
+faster flavour, 20 ps inside the Liberty's limit of 320 ps, and cells on hold
+paths under 5 ps to slower flavours while 20 ps of setup stays through them.
+
+Every stage, from synthesis to the ECO, chooses cells from one set. It
 leaves out the kit's fractional-drive cells (``*x1p*`` and ``*xp*``, the
 ``HB`` delay cells among them), which the kit's flow bars to ease congestion,
 the scan flip-flops and clock gates (``SDF*``, ``ICG*``), which only the scan
